@@ -231,10 +231,13 @@ tiles                              no window in flight, accumulators and partial
 sum tree and output FIFO           empty; blocks not yet taken are lost
 =================================  ==============================================================
 
-``in_ready`` and ``out_valid`` are low while ``rst_n`` is low and until the
-memory clear has ended, which is at least 64 and at most 80 cycles after
-``rst_n`` rises. A beat offered in the first cycle after reset waits and is
-accepted when ``in_ready`` rises. The hub must send the full table and a
+``in_ready`` and ``out_valid`` are low from the second cycle after ``rst_n``
+is first sampled low until the memory clear has ended, which is at least 64
+and at most 80 cycles after ``rst_n`` rises. An input beat transferred at the
+edge where ``rst_n`` is first sampled low is lost. An output block transferred
+before ``out_valid`` falls is a block of the traffic before the reset. A beat
+offered in the first cycle after reset waits and is accepted when ``in_ready``
+rises. The hub must send the full table and a
 commit again after every reset. Until then the active table is zero, every
 weight is zero, and every output sample is zero.
 
