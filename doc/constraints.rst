@@ -1,0 +1,139 @@
+Grebe-BF constraints
+====================
+
+The slice has one clock, ``clk``, and two modes, function and scan shift.
+Each level has one constraint file per mode (``constraints/grebe_bf.func.sdc``,
+``grebe_bf.shift.sdc``, ``grebe_tile.func.sdc`` and ``grebe_tile.shift.sdc``).
+They are written in the units of the ASAP7 libraries, picoseconds and
+femtofarads. Synthesis reads the function files. The layout flow reads them
+too, and sources them again once the clock tree is built.
+
+Clock and modes
+---------------
+
+======  ========  =====================  =========================
+Mode    Period    ``scan_en``            Uncertainty (setup, hold)
+======  ========  =====================  =========================
+func    1000 ps   0 by case analysis     30 ps, 8 ps
+shift   10000 ps  1 by case analysis     30 ps, 8 ps
+======  ========  =====================  =========================
+
+Cells and nets are derated by 5% early and late. The SRAM
+(``fakeram7_64x256``) has only a typical view, so its cells are derated by
+10% instead, in the top's files.
+
+``scan_en`` is a mode pin held by the tester, so it is set by case analysis
+and also carries an input delay. The scan ports are constrained like the other
+ports of their level. There is no timing exception.
+
+All port delays are set against the mean clock arrival at the registers of the
+level. Before the clock tree this is the clock itself, and after it a
+reference register near the mean, so the budgets stay valid as the tree is
+built.
+
+Top ports
+---------
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
+10 fF.
+
+=========================================  =======================  =================
+Ports                                      func (min, max)          shift (max)
+=========================================  =======================  =================
+inputs except ``clk``                      0, 400 ps                4000 ps (40%)
+outputs                                    0, 450 ps                4500 ps (45%)
+=========================================  =======================  =================
+
+Tile port budgets
+-----------------
+
+The tile's budgets are derived from the paths that the top builds around it.
+All of them run from a register to a register in one cycle, except the read
+data, which runs from the SRAM. Figures are taken at SS from the LVT
+libraries, with wire on M4 and M5 at about 20 ohm and 0.18 fF a micrometre.
+
+==========================================  =========  ==================================
+Element                                     Delay      Basis
+==========================================  =========  ==================================
+DFFHQNx1 clock to output                    63 ps      2.5 fF load
+DFFHQNx1 setup                              16 ps
+repeater stage of 100 um                    78 ps      BUFx4 into 18.5 fF (63 ps) and
+                                                       the wire's own RC (15 ps)
+370 um of wire, repeated                    312 ps     four stages
+80 um of wire, not repeated                 15 ps      the wire's own RC
+SRAM access                                 305 ps     218 ps typical, budgeted at SS
+==========================================  =========  ==================================
+
+A cycle leaves 1000 - 30 = 970 ps once the setup uncertainty is taken off.
+
+Registered ports
+~~~~~~~~~~~~~~~~
+
+The tile keeps 300 ps inside its own edge on every registered port, and the
+top has the other 670 ps. For an output of the tile the 300 ps cover the
+register's clock to output, the port buffer and the wire to the pin. For an
+input they cover the port buffer, the wire to the register and its setup. The
+tile is about 45 by 136 um, so two repeater stages (156 ps) reach any register
+from its pins, and 63 + 156 = 219 ps or 156 + 16 = 172 ps fit in the 300 ps.
+
+The 300 ps are set by the ring, the only path that crosses from one tile to
+another. A ring hop of up to 370 um, as long as the partial bus, takes 312 ps,
+so two tile shares and the hop need 300 + 312 + 300 = 912 ps of the 970 ps.
+
+==============================  ===========================  =========  ========  ======
+Top path                        Elements                     Estimate   Budget    Margin
+==============================  ===========================  =========  ========  ======
+sequencer, reset and scan to    register 63, 370 um 312,     438 ps     670 ps    232 ps
+the tile's input registers      fan-out to eight tiles 63
+partial bus to the tree's       370 um 312, setup 16         328 ps     670 ps    342 ps
+input register
+read request to the memory      one stage 63, 80 um 15,      94 ps      670 ps    576 ps
+port register beside the SRAM   setup 16
+ring hop, tile to tile          370 um 312                   312 ps     370 ps    58 ps
+==============================  ===========================  =========  ========  ======
+
+The budget of a ring hop is what the two tiles leave of the cycle,
+970 - 2 x 300 = 370 ps.
+
+Read data
+~~~~~~~~~
+
+``rd_data_even`` and ``rd_data_odd`` go straight into the holding registers,
+so their budget is fixed by the SRAM. The SRAM is clocked about 80 ps before
+the registers, its access is budgeted at 305 ps at SS, and its output runs up
+to 80 um to the tile's west edge.
+
+==============  ====================  =====================================  ========
+Delay           Arrival               Arithmetic                             Budget
+==============  ====================  =====================================  ========
+max             240 ps                -80 + 305 + 15                         240 ps
+min             116 ps                -80 + 218 x 0.90                       100 ps
+==============  ====================  =====================================  ========
+
+The minimum takes the typical access with the SRAM's 10% early derate, which
+applies at every corner because the SRAM has no other view. The 16 ps between
+arrival and budget allow the SRAM clock to lead by up to 96 ps. The tile has
+970 - 240 = 730 ps from its pins to the holding registers.
+
+Resulting budgets
+~~~~~~~~~~~~~~~~~
+
+In shift the maximum delays take the same shares of the 10 ns period (67% and
+24%). The minimum delays are the same in both modes, because hold does not
+scale with the period. Tile ports have the same drivers and loads as the top's.
+
+===========================================  ======  ============  ===========
+Ports                                        Edge    func          shift
+                                                     (min, max)    (max)
+===========================================  ======  ============  ===========
+``rd_data_even``, ``rd_data_odd``            west    100, 240 ps   2400 ps
+``rst_n``, ``tile_id``, ``seq_*``,           south   0, 670 ps     6700 ps
+``ring_in_*``, ``scan_en``, ``scan_in``
+``rd_enable``, ``rd_addr_even``,             west    0, 670 ps     6700 ps
+``rd_addr_odd``
+``ring_out_*``, ``part_valid``,              south   0, 670 ps     6700 ps
+``part_data``, ``scan_out``
+===========================================  ======  ============  ===========
+
+A minimum of 0 on both sides of a boundary is consistent, because each level
+then meets hold with its own 8 ps of uncertainty at its own registers.
