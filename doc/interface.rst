@@ -17,8 +17,11 @@ channels.
 Slice ports
 -----------
 
-All ports are synchronous to the rising edge of ``clk``. Inputs are captured
-by port registers and outputs are driven from registers.
+All ports are synchronous to the rising edge of ``clk``. Outputs are driven
+from registers, and every input except ``out_ready``, ``scan_en`` and
+``scan_in`` is captured by a port register. ``out_ready`` passes through about
+two gates into the FIFO's pointer and output registers, because registering it
+would cost a bubble or a repeated transfer.
 
 =============  =====  =====  ===================================================
 Port           Dir    Width  Function
@@ -109,8 +112,8 @@ Address                        Data
 8+NL/2 to 31                   no register; the word has no effect
 =============================  =====================================================
 
-Unused data bits are ignored. A full table is 28 ring words a tile, 224 in
-all, which is 28 configuration beats.
+Unused data bits are ignored. A full table is 8 + NL/2 ring words a tile (28
+for NL = 40), 224 in all, which is 28 configuration beats.
 
 Scanline arithmetic
 -------------------
@@ -153,6 +156,7 @@ frame of k open, channel c not yet written            written
 frame of k open, channel c already written            dropped, ``in_error`` set
 frame of k complete, k repeated                       dropped, ``in_error`` set
 frame of k-1 complete, index k                        opens a frame of block k and is written
+                                                      (k-1 is taken modulo 16)
 any other index                                       ``in_error`` set; an open frame is closed
                                                       unrun; opens a frame of block k and is
                                                       written
@@ -173,7 +177,9 @@ runs with the table it had, even when its run starts later.
 
 Configuration beats after a commit beat are held in the input until that copy
 is done, so a later table never reaches the pending bank of a commit that is
-still waiting. Sample bursts are not held by a waiting commit.
+still waiting. Sample bursts are not held by a waiting commit. When several
+commits precede the 64th burst of a frame, that frame runs with the table of
+the last one.
 
 Requests that meet
 ------------------
@@ -234,7 +240,9 @@ sum tree and output FIFO           empty; blocks not yet taken are lost
 ``in_ready`` and ``out_valid`` are low from the second cycle after ``rst_n``
 is first sampled low until the memory clear has ended, which is at least 64
 and at most 80 cycles after ``rst_n`` rises. An input beat transferred at the
-edge where ``rst_n`` is first sampled low is lost. An output block transferred
+edge where ``rst_n`` is first sampled low, or at the next edge, is lost, and
+so is every beat still held in the input. A frame whose 64th burst was still
+held gives no output. An output block transferred
 before ``out_valid`` falls is a block of the traffic before the reset. A beat
 offered in the first cycle after reset waits and is accepted when ``in_ready``
 rises. The hub must send the full table and a
@@ -291,8 +299,14 @@ in any tile. The tile copies its pending bank to its active bank at the next
 edge after it has registered the pulse.
 
 Windows are issued in scanline order, and within a scanline in local channel
-order 0 to 7. ``seq_run`` may fall between scanlines and never inside one. A
-run has exactly NL x 8 windows.
+order 0 to 7 (with 8 lanes, half 0 and then half 1 of each scanline, channels
+0 to 7 in each half). ``seq_run`` may fall between scanlines and never inside
+one. A run has exactly NL x 8 x 16/LANES windows. ``LANES`` is 16 or 8, and an
+output block always holds 16 samples.
+
+``seq_apply`` comes no earlier than 15 cycles after the last ``seq_run`` of
+the run before it, and for three cycles after ``seq_apply`` the slice sends no
+ring word and no ``seq_run``.
 
 The read loop takes three cycles. The tile's address register is loaded at
 edge E, the slice's memory-port register at E+1, the SRAM samples the address
@@ -306,9 +320,15 @@ to ``u_tile3``, then ``u_tile7`` to ``u_tile4``, and back to the injector, which
 counts the words in flight to know when the ring is empty.
 
 A scanline's partial goes out as four beats on consecutive cycles. Beat j
-carries lanes 4j to 4j+3, lane 4j+m in bits 30m+29:30m. The delay from a
-scanline's last window to its first partial beat is the same for every
-scanline and every tile.
+carries lanes 4j to 4j+3, lane 4j+m in bits 30m+29:30m. The first beat leaves
+12 cycles after the scanline's last ``seq_run`` cycle, for every scanline and
+every tile.
+
+On the west edge, lane i's bits of ``rd_data_odd`` and then of
+``rd_data_even`` lie beside lane i's band of rows, lane 0 lowest.
+``rd_enable``, ``rd_addr_even`` and ``rd_addr_odd`` lie at mid height, where
+the pair's read ports meet. The holding registers keep the 14-bit field of
+each lane.
 
 Scan
 ----
