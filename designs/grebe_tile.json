@@ -60,7 +60,8 @@
       "+case=random +gap=25 +stall=25 +seed=11",
       "+case=random +gap=50 +stall=10 +seed=12",
       "+case=random +gap=5 +stall=90 +seed=13"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/grebe_model.py",
