@@ -237,9 +237,10 @@ tiles                              no window in flight, accumulators and partial
 sum tree and output FIFO           empty; blocks not yet taken are lost
 =================================  ==============================================================
 
-``in_ready`` and ``out_valid`` are low from the second cycle after ``rst_n``
-is first sampled low until the memory clear has ended, which is at least 64
-and at most 80 cycles after ``rst_n`` rises. An input beat transferred at the
+``in_ready`` and ``out_valid`` may fall in the first cycle after ``rst_n`` is
+first sampled low, are low from the second cycle on, and stay low until the
+memory clear has ended. With R the first edge at which ``rst_n`` is sampled
+high again, ``in_ready`` is first high after edge R+n, with n from 64 to 80. An input beat transferred at the
 edge where ``rst_n`` is first sampled low, or at the next edge, is lost, and
 so is every beat still held in the input. A frame whose 64th burst was still
 held gives no output. An output block transferred
