@@ -25,6 +25,50 @@ TILE_RTL = $(RTL_PKG) $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(RTL_PKG) $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SRAM_MODEL := macros/fakeram7_64x256.sv
 
--include tools/synth.mk
--include flow/tile/tile.mk
--include flow/top/top.mk
+include model/model.mk
+include tb/bench.mk
+include tools/sim.mk
+include tools/synth.mk
+include flow/tile/tile.mk
+include flow/top/top.mk
+-include checks/checks.mk
+-include tools/checks.mk
+
+# sign-off runs; each run with --only gets a folder of its own
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: signoff-function-bf signoff-function-tile signoff-early-bf signoff-early-tile
+
+signoff-function-bf:
+	$(SIGNOFF) run signoff/grebe_bf.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_grebe_bf
+
+signoff-function-tile:
+	$(SIGNOFF) run signoff/grebe_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_grebe_tile
+
+signoff-early-tile: tile-gpl
+	$(SIGNOFF) run signoff/grebe_tile.toml --early $(TILE_GPL_DEF) -j $(SIGNOFF_JOBS)
+
+signoff-early-bf: synth-top
+	$(SIGNOFF) run signoff/grebe_bf.toml --early $(BUILD)/grebe_bf/synth/synth.v -j $(SIGNOFF_JOBS)
+
+# continuous integration: every step runs, and the target fails if one did
+CI_STEPS := model-test cases-check signoff-function-bf signoff-function-tile \
+	tile-gpl check-flow-gate equiv-placed check-floorplan-tile signoff-early-tile signoff-early-bf
+
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); result=pass; \
+		else \
+			failed=$$((failed + 1)); result=FAIL; \
+		fi; \
+		echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+		if [ $$result = FAIL ]; then tail -n 25 $(BUILD)/ci/$$step.log; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
