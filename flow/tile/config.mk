@@ -12,6 +12,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
 export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
@@ -44,3 +45,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export OR_SEED = 1
+
+# clock tree, repair, routing and fill
+include $(TILE_FLOW_DIR)/cts.mk
+include $(TILE_FLOW_DIR)/route.mk

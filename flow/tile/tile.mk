@@ -1,4 +1,4 @@
-.PHONY: tile-floorplan tile-place tile-bitslice
+.PHONY: tile-floorplan tile-gpl tile-place tile-bitslice tile-cts tile-grt tile-route tile-eco tile-final tile-views
 
 OPENROAD ?= openroad
 TILE_BUILD := $(BUILD)/grebe_tile
@@ -87,3 +87,104 @@ tile-bitslice: $(TILE_BUILD)/place/grebe_tile.def $(call stamp,tile-bitslice)
 		READ_DATA_BUSES="rd_data_even rd_data_odd" REPORT=$(TILE_BUILD)/place/bitslice.rpt \
 		$(OPENROAD) -exit -no_init -no_splash $(TILE_COMMON_DIR)/bitslice_report.tcl > $(TILE_BUILD)/place/bitslice.log 2>&1; \
 		status=$$?; tail -4 $(TILE_BUILD)/place/bitslice.log; exit $$status
+
+# global placement alone, for a quick check of a floorplan or netlist change
+tile-gpl: $(TILE_BUILD)/floorplan/grebe_tile.odb
+	@mkdir -p $(TILE_BUILD)/gpl
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(TILE_BUILD)/gpl/gpl.log 2>&1 \
+		|| { tail -20 $(TILE_BUILD)/gpl/gpl.log; exit 1; }
+	grep -h 'GPL-0[0-9]*.*[Oo]verflow\|worst slack\|tns' $(TILE_BUILD)/gpl/gpl.log | tail -6
+
+# later stages: each saves its database under build/grebe_tile/STAGE and reports on it
+TILE_STAGE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/stage_report.tcl \
+	TILE_SDC=$(abspath $(TILE_SDC)) COMMON_DIR=$(TILE_COMMON_DIR) CORNERS='slow typical fast'
+
+$(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/tile/wire_rc.tcl flow/tile/pre_cts.tcl flow/tile/post_cts.tcl))
+$(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
+$(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl))
+$(eval $(call stamp_rule,tile-report,flow/tile/stage_report.tcl))
+
+$(TILE_BUILD)/cts/grebe_tile.odb: $(TILE_BUILD)/place/grebe_tile.def $(call stamp,tile-cts)
+	@mkdir -p $(@D)
+	$(TILE_ORFS) do-cts > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	cp $(TILE_RESULTS)/4_cts.odb $@
+	cp $(TILE_RESULTS)/4_cts.sdc $(@D)/grebe_tile.sdc
+
+$(TILE_BUILD)/grt/grebe_tile.odb: $(TILE_BUILD)/cts/grebe_tile.odb $(call stamp,tile-route)
+	@mkdir -p $(@D)
+	$(TILE_ORFS) do-grt > $(@D)/grt.log 2>&1 || { tail -20 $(@D)/grt.log; exit 1; }
+	cp $(TILE_RESULTS)/5_1_grt.odb $@
+	cp $(TILE_RESULTS)/5_1_grt.sdc $(@D)/grebe_tile.sdc
+
+# detailed routing and fill cells
+$(TILE_BUILD)/route/grebe_tile.odb: $(TILE_BUILD)/grt/grebe_tile.odb
+	@mkdir -p $(@D)
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	cp $(TILE_RESULTS)/5_route.odb $@
+	cp $(TILE_RESULTS)/5_route.sdc $(@D)/grebe_tile.sdc
+	cp $(TILE_ORFS_HOME)/reports/asap7/grebe_tile/base/5_route_drc.rpt $(@D)/router_drc.rpt
+
+# stage reports: slack at both corners, clock tree, port registers and area
+$(TILE_BUILD)/%/stage.rpt: $(TILE_BUILD)/%/grebe_tile.odb $(call stamp,tile-report)
+	STAGE_DATABASE=$(abspath $<) STAGE_PARASITICS=$(if $(filter cts,$*),placement,$(if $(filter grt,$*),global_routing,extraction)) \
+		REPORT=$(abspath $@) $(TILE_STAGE_REPORT) > $(@D)/stage_report.log 2>&1 \
+		|| { tail -20 $(@D)/stage_report.log; exit 1; }
+	@sed -n '/^== summary/,$$p' $@
+
+tile-cts: $(TILE_BUILD)/cts/stage.rpt
+tile-grt: $(TILE_BUILD)/grt/stage.rpt
+tile-route: $(TILE_BUILD)/route/stage.rpt
+
+# one repair round on the routed and extracted database
+$(TILE_BUILD)/eco/grebe_tile.odb: $(TILE_BUILD)/route/grebe_tile.odb $(call stamp,tile-eco)
+	@mkdir -p $(@D)
+	ROUTED_DATABASE=$(abspath $<) ECO_DATABASE=$(abspath $@) REPORT=$(abspath $(@D)/eco.rpt) \
+		$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { rm -f $@; tail -20 $(@D)/eco.log; exit 1; }
+	cp $(TILE_BUILD)/route/grebe_tile.sdc $(@D)/grebe_tile.sdc
+	@cat $(@D)/eco.rpt
+
+tile-eco: $(TILE_BUILD)/eco/stage.rpt
+
+# final files from the repaired database, in a flow variant of their own
+TILE_FINAL_RESULTS := $(TILE_ORFS_HOME)/results/asap7/grebe_tile/final
+TILE_FINAL_ORFS = $(TILE_ORFS) FLOW_VARIANT=final
+
+$(TILE_BUILD)/final/grebe_tile.def: $(TILE_BUILD)/eco/grebe_tile.odb
+	@mkdir -p $(@D) $(TILE_FINAL_RESULTS)
+	cp $< $(TILE_FINAL_RESULTS)/5_route.odb
+	cp $(TILE_BUILD)/eco/grebe_tile.sdc $(TILE_FINAL_RESULTS)/5_route.sdc
+	$(TILE_FINAL_ORFS) do-finish do-gds > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	cp $(TILE_FINAL_RESULTS)/6_final.odb $(@D)/grebe_tile.odb
+	cp $(TILE_FINAL_RESULTS)/6_final.gds $(@D)/grebe_tile.gds
+	cp $(TILE_FINAL_RESULTS)/6_final.v $(@D)/final.v
+	cp $(TILE_FINAL_RESULTS)/6_final.def $@
+	LEF_FILES="$(TILE_LEFS)" DEF_FILE=$@ PICTURE=doc/pictures/grebe_tile_routed.png PICTURE_WIDTH=230 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -no_splash $(TILE_COMMON_DIR)/picture.tcl > $(@D)/picture.log 2>&1 \
+		|| { tail -20 $(@D)/picture.log; exit 1; }
+
+tile-final: $(TILE_BUILD)/final/grebe_tile.def
+
+# views for the top: abstract, and timing one corner a session from constraints without the
+# port drivers, which the model would otherwise count into every arc
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_VIEW_CORNERS := slow fast typical
+
+$(TILE_VIEWS)/grebe_tile.sdc: $(TILE_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TILE_VIEWS)/grebe_tile_%.lib: $(TILE_BUILD)/final/grebe_tile.def $(TILE_VIEWS)/grebe_tile.sdc flow/tile/views.tcl
+	FINAL_DATABASE=$(TILE_FINAL_RESULTS)/6_final.odb VIEW_SDC=$(abspath $(TILE_VIEWS)/grebe_tile.sdc) VIEW_LIB=$(abspath $@) \
+		$(TILE_FINAL_ORFS) CORNERS=$* run RUN_SCRIPT=$(TILE_FLOW_DIR)/views.tcl > $(TILE_VIEWS)/$*.log 2>&1 \
+		|| { tail -20 $(TILE_VIEWS)/$*.log; exit 1; }
+	@head -1 $(TILE_VIEWS)/grebe_tile_$*.rpt
+
+$(TILE_VIEWS)/grebe_tile.lef: $(TILE_BUILD)/final/grebe_tile.def $(TILE_COMMON_DIR)/abstract.tcl
+	@mkdir -p $(@D)
+	STAGE_DATABASE=6_final.odb ABSTRACT_LEF=$(abspath $@) \
+		$(TILE_FINAL_ORFS) run RUN_SCRIPT=$(TILE_COMMON_DIR)/abstract.tcl > $(TILE_VIEWS)/abstract.log 2>&1 \
+		|| { tail -20 $(TILE_VIEWS)/abstract.log; exit 1; }
+
+tile-views: $(TILE_VIEWS)/grebe_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/grebe_tile_$(corner).lib)
