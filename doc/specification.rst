@@ -221,19 +221,32 @@ uncertainty, about 600 ps of the cycle remain.
 Size
 ----
 
-The cell counts are estimates, to be replaced by the trial synthesis.
+The plan's cell counts were estimates. The first synthesis of the full RTL at
+``LANES`` = 16 (``make synth``, the synthesis rules in ``tools/``) replaced
+them as follows.
 
-=============================  ===========  ===============================================
-Item                           Estimate     Basis
-=============================  ===========  ===============================================
-tile cells                     25,000       about 4,000 scan flops and 21,000 other cells
-tile cell area                 3,560 um2    flops 0.36 um2, other cells 0.10 um2
-tile core at 58%               6,140 um2    about 45 x 136 um at 1:3
-top cells of its own           13,000       about 2,400 um2
-SRAMs                          16           33.25 x 46.8 um, 24,900 um2 in all
-top core at 52%                146,900 um2  cells and macros over the core, about
-                                            485 x 303 um at 1.6:1
-=============================  ===========  ===============================================
+==========================  ===========  ===========  ==============================================
+Item                        Planned      Synthesized  Note
+==========================  ===========  ===========  ==============================================
+tile cells                  25,000       20,762       4,442 flops; 23,557 instances once placed, with
+                                                      scan, taps and repair buffers
+tile cell area              3,560 um2    3,129 um2    3,453 um2 with scan flops
+tile die                    45 x 136 um  47.1 x 136.1 58% starting utilization at 1:3
+top cells of its own        13,000       14,408       6,868 flops
+top cell area               2,400 um2    2,650 um2    without the SRAMs and tiles
+SRAMs                       16           16           33.25 x 46.8 um, 24,900 um2 in all
+==========================  ===========  ===========  ==============================================
+
+``LANES`` stays at 16. The 8-lane tile synthesizes to about 12,200 cells, much
+farther from the planned 25,000. The tile is below its estimate because its
+holding registers keep only the 14-bit field of each lane (448 flops instead of
+512) and because the aligner is a rotation of the held pair rather than a
+full crossbar. The top is above its estimate because its flops are ASAP7's
+DFFHQN cells, whose inverted output needs an inverter wherever the true value
+is used, and because each SRAM pair has its own 256-bit write-data register
+beside it (2,176 flops). The planned sizes are therefore corrected to about
+21,000 cells for the tile and 14,400 for the top's own logic. The outline of
+the top is derived in the floorplan document.
 
 Routing and power
 -----------------
