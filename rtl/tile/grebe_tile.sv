@@ -244,6 +244,11 @@ module grebe_tile
 
   assign busy = generator_busy || |valid_pipe || sum_ready || product_ready || partial_ready || sender_busy;
 
-  assert property (@(posedge clk) disable iff (reset) apply |-> !busy);
+  // checks start after the first reset, since registers power up unknown
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) if (reset) checked <= 1'b1;
+
+  assert property (@(posedge clk) disable iff (reset || !checked) apply |-> !busy);
 
 endmodule

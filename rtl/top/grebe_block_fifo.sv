@@ -66,7 +66,12 @@ module grebe_block_fifo
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write && !read && count == COUNT_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && empty));
+  // checks start after the first reset, since registers power up unknown
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(write && !read && count == COUNT_BITS'(DEPTH)));
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(read && empty));
 
 endmodule

@@ -88,6 +88,11 @@ module grebe_config_injector
 
   assign idle = (remaining == '0) & (in_flight == '0);
 
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(returned && in_flight == '0));
+  // checks start after the first reset, since registers power up unknown
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(returned && in_flight == '0));
 
 endmodule

@@ -207,8 +207,13 @@ module grebe_frame_sequencer
     end
   end
 
-  read_lockstep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_strobe == '0 || read_strobe == '1);
-  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credits <= CREDIT_BITS'(CREDITS));
-  flight_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(block_written && lines_in_flight == 4'd0));
+  // checks start after the first reset, since registers power up unknown
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+
+  read_lockstep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) read_strobe == '0 || read_strobe == '1);
+  credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) credits <= CREDIT_BITS'(CREDITS));
+  flight_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(block_written && lines_in_flight == 4'd0));
 
 endmodule

@@ -94,7 +94,12 @@ module grebe_memory_port
 
   assign read_strobe = even_enable_q & !even_write_q;
 
+  // checks start after the first reset, since registers power up unknown
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+
   // the sequencer keeps reads and writes apart
-  no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rd_enable && selected));
+  no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(rd_enable && selected));
 
 endmodule
