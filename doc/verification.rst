@@ -64,7 +64,10 @@ case=commit_order                          commits before and after a 64th burst
                                            a commit
 case=commit_order stall=92 seed=7          the same with output stalls that delay the runs
 case=reset_midframe                        resets of four cycles in mid-frame, in configuration,
-                                           with a commit waiting and with outputs waiting
+                                           with a commit waiting, with outputs waiting, and at
+                                           each of the eight phases of a run's scanline period,
+                                           each followed by a table that leaves a quarter of the
+                                           registers unwritten
 case=reset_midframe gap=20 stall=93 seed=5 the same with gaps and heavy stalls
 case=errors                                second burst, lost burst, repeated and skipped blocks
 case=delays                                delays at 0, 239.875, beyond and negative; saturation
@@ -99,26 +102,36 @@ that broke the handshake rules and the reset bounds.
 Surviving mutants
 -----------------
 
-Four mutants of the slice's draw survived the bench. Each is listed with the
-reason no run catches it.
+Six mutants survive the bench, four of the slice's draw and two of the tile's.
+Each was tried on a mutated copy against the cases, and each is listed with the
+reason no legal input shows it. None was proved equivalent by a tool.
 
 ==========================================  ==================================================
 Mutant                                      Reason
 ==========================================  ==================================================
-tile scanline counter not cleared at the    every run has exactly NL scanlines, so the counter
-start of a run (``grebe_tile``, line 152)   has already wrapped to zero when a run starts
-tile scanline wrap compared with 55 in      the start of each run clears the counter, so the
-place of 39 (``grebe_tile``, line 153)      wrap is never reached; this and the mutant above
-                                            cover each other
-sequencer copy spacing counter bit 1        the spacing after a copy falls from four cycles to
-inverted (``grebe_frame_sequencer``)        two; by reading the RTL, a tile copies its bank
-                                            one cycle after it registers ``seq_apply``, so a
-                                            window or ring word two cycles later still sees
-                                            the new bank and the outputs do not change
-sum tree valid register without reset       the reset lasts at least four cycles, longer than
-(``grebe_sum_tree``)                        the tree's pipeline, so the register is flushed by
-                                            the reset values of the stages before it
+tile scanline counter not cleared at the    every run has exactly NL scanlines and reset
+start of a run (``grebe_tile``, line 152)   clears the counter, so it is zero when a run
+                                            starts
+tile scanline wrap compared with 55 in      the counter is cleared at each run start, and it
+place of 39 (``grebe_tile``, line 153)      rests at 40 only between runs, where no product
+                                            uses the weight
+sequencer copy spacing counter bit 1        the held configuration beats and the next run are
+inverted (``grebe_frame_sequencer``)        released two cycles early; the tiles copy their
+                                            banks four edges after the copy is issued, while a
+                                            released ring word reaches a pending bank no
+                                            earlier than seven edges after it
+sum tree valid register without reset       its input register is cleared at the first reset
+(``grebe_sum_tree``)                        edge and the next stage is held in reset at the
+                                            second, so any reset of two cycles flushes it
+partial sender ``part_valid`` without       the beat counter keeps its reset, so a stray
+reset (``grebe_partial_sender``)            ``part_valid`` lasts one cycle, which the sum
+                                            tree's own reset clears for any reset of three
+                                            cycles or more
+delay generator run flag without reset      the sequencer clears ``seq_run`` one edge before
+(``grebe_delay_generator``)                 the tile's reset begins and holds it low through
+                                            the memory clear, so the flag only loads zero
 ==========================================  ==================================================
 
-None of the four was proved equivalent by a tool. They rest on the reasoning
-given, and stay listed.
+The ring node's clock-gate enables of the pending weight pairs survived an
+earlier draw of the cases. The reset cases now leave a quarter of the
+registers unwritten after each reset, and both are caught.

@@ -8,7 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from grebe_model import (  # noqa: E402
     BLOCK_INDICES, BLOCK_SAMPLES, CHANNELS, DELAY_MAX, SLOTS, TILE_CHANNELS, TILES,
-    Slice, Table, commit_beat, config_beat, is_config, run_frame, sample_burst,
+    WEIGHT_ADDRESS_FIRST, Slice, Table, channel_history, commit_beat, config_beat,
+    config_beats, delay, interpolate, is_config, round_saturate, run_frame, sample_burst,
     table_beats,
 )
 
@@ -25,6 +26,7 @@ OP_SEGMENT_END = 2
 
 CLEAR_CYCLES = 80
 CHECK_CYCLES = 64
+REGISTER_GROUPS = 4
 
 
 class Case:
@@ -127,13 +129,24 @@ class Case:
                   for _ in range(TILES)]
         return Table(self.scanlines, base, step, weight)
 
-    def scrambled_beats(self, table, commit):
+    def near_table(self):
+        """Table that reads the newest block, for frames that follow a reset."""
+        rng = self.rng
+        base = [rng.randrange(8, 128) for _ in range(CHANNELS)]
+        step = [rng.randrange(-2, 3) for _ in range(CHANNELS)]
+        weight = [[rng.randrange(256, 1024) for _ in range(self.scanlines)]
+                  for _ in range(TILES)]
+        return Table(self.scanlines, base, step, weight)
+
+    def scrambled_beats(self, table, commit, skipped=None):
         """Table words in random order and packing, with junk the slice must ignore."""
         rng = self.rng
         registers = self.model.registers
         words = []
         for word in table.words():
             address = word >> 24 & 0x1F
+            if skipped is not None and address % REGISTER_GROUPS == skipped:
+                continue
             unused = 0x800000 if address < TILE_CHANNELS else 0xF00000
             words.append(word | rng.getrandbits(24) & unused)
         for _ in range(rng.randrange(1, 5)):
@@ -324,8 +337,107 @@ def reset_midframe(case):
     case.send(case.frame(13))
     assert not any(any(samples) for samples in case.run_of(13)["blocks"])
     case.send(table_beats(tables[0], commit=True))
-    case.send(case.frame(14)[: rng.randint(10, 50)])
+    bursts = case.frame(14)
+    cut = rng.randint(10, 50)
+    case.send(bursts[:cut])
+    resets_in_runs(case, 14, bursts[cut:])
     case.end()
+
+
+def register_address(word):
+    return word >> 24 & 0x1F
+
+
+def partial_words(table, skipped):
+    """Ring words of a table, less the registers of one address group."""
+    return [word for word in table.words() if register_address(word) % REGISTER_GROUPS != skipped]
+
+
+def tile_sums(histories, table, tile, scanline, channel=None, other=None):
+    """Channel sum of one tile and scanline, with one channel's delay taken from another table."""
+    total = [0] * BLOCK_SAMPLES
+    for local in range(TILE_CHANNELS):
+        index = tile * TILE_CHANNELS + local
+        source = other if index == channel else table
+        whole, fraction = divmod(delay(source.base[index], source.step[index], scanline), 8)
+        history = histories[index]
+        start = 240 - whole
+        for lane in range(BLOCK_SAMPLES):
+            total[lane] += interpolate(history[start + lane], history[start + lane - 1], fraction)
+    return total
+
+
+def unseen_registers(run, older, missing):
+    """Registers of missing whose older value would leave every output block of the run unchanged."""
+    table = run["table"]
+    histories = [channel_history(run["memory"], run["block"], channel) for channel in range(CHANNELS)]
+    sums = [[tile_sums(histories, table, tile, line) for line in range(table.scanlines)]
+            for tile in range(TILES)]
+    trees = []
+    for line in range(table.scanlines):
+        tree = [sum(table.weight[tile][line] * sums[tile][line][lane] for tile in range(TILES))
+                for lane in range(BLOCK_SAMPLES)]
+        assert [round_saturate(q) for q in tree] == run["blocks"][line]
+        trees.append(tree)
+
+    def changes(line, extra):
+        return any(round_saturate(q) != round_saturate(q + d) for q, d in zip(trees[line], extra))
+
+    unseen = []
+    for tile, address in missing:
+        if address >= WEIGHT_ADDRESS_FIRST:
+            pair = address - WEIGHT_ADDRESS_FIRST
+            lines = (2 * pair, 2 * pair + 1)
+            assert all(table.weight[tile][line] == 0 for line in lines)
+            seen = any(changes(line, [older.weight[tile][line] * a for a in sums[tile][line]])
+                       for line in lines)
+        else:
+            channel = tile * TILE_CHANNELS + address
+            assert table.base[channel] == 0 and table.step[channel] == 0
+            seen = False
+            for line in range(table.scanlines):
+                moved = tile_sums(histories, table, tile, line, channel, older)
+                weight = table.weight[tile][line]
+                if changes(line, [weight * (b - a) for a, b in zip(sums[tile][line], moved)]):
+                    seen = True
+                    break
+        if not seen:
+            unseen.append((tile, address))
+    return unseen
+
+
+def resets_in_runs(case, block, bursts):
+    """Four-cycle resets at eight phases of a run, each followed by a table with registers left out.
+
+    Every register left out holds a nonzero value from before the reset, and the next run is
+    checked to show it if the reset had not cleared the pending bank.
+    """
+    rng = case.rng
+    registers = case.model.registers
+    covered = set()
+    for number in range(8):
+        case.send(bursts)
+        case.idle(24 + 9 * number)
+        older = case.model.pending_table()
+        case.reset(4)
+
+        skipped = number % REGISTER_GROUPS
+        missing = [(tile, address) for tile in range(TILES) for address in range(registers)
+                   if address % REGISTER_GROUPS == skipped]
+        case.send(config_beats(partial_words(case.near_table(), skipped), commit=True))
+        case.beat(*case.burst(block, rng.randrange(CHANNELS)))
+        block += 1
+        case.send(case.frame(block))
+        case.drain()
+        unseen = unseen_registers(case.run_of(block), older, missing)
+        assert not unseen, ("registers left out but not shown", number, unseen)
+        covered.update(missing)
+
+        # the next reset cuts the run of this frame
+        block += 1
+        bursts = case.frame(block)
+    case.send(bursts)
+    assert covered == {(tile, address) for tile in range(TILES) for address in range(registers)}
 
 
 def errors(case):
@@ -480,7 +592,11 @@ def random_case(case):
         extra = []
         last = None
         if not case.committed or rng.random() < 0.3:
-            extra = case.scrambled_beats(case.table(), commit=True)
+            # after a reset the pending bank is zero, so part of the table can be left out
+            skipped = None
+            if not case.committed and case.model.stats["resets"]:
+                skipped = rng.randrange(REGISTER_GROUPS)
+            extra = case.scrambled_beats(case.table(), commit=True, skipped=skipped)
             placement = rng.choice(("before", "inside", "after"))
             if placement == "before":
                 bursts = extra + bursts

@@ -6,8 +6,9 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from grebe_model import (  # noqa: E402
-    CHANNELS, Slice, Table, check_width, commit_beat, delay, interpolate, read_lanes,
-    ring_word, round_saturate, run_frame, sample_burst, scanline_count, table_beats,
+    CHANNELS, Slice, Table, check_width, commit_beat, config_beats, delay, interpolate,
+    read_lanes, ring_word, round_saturate, run_frame, sample_burst, scanline_count,
+    table_beats,
 )
 
 LANES = 16
@@ -200,3 +201,22 @@ def test_lane_upper_bits_ignored():
     upper = [0, 1, 2, 3] * 4
     send(model, [sample_burst(3, 9, values), sample_burst(4, 9, values, upper)])
     assert list(model.memory[4][9]) == values
+
+
+def test_reset_clears_pending_bank():
+    model = Slice(LANES)
+    full = Table(LINES, base=[100] * CHANNELS, step=[3] * CHANNELS,
+                 weight=[[700] * LINES for _ in range(8)])
+    send(model, table_beats(full))
+    model.reset()
+
+    # only the channel registers are sent again, so every weight must read zero
+    words = [word for word in full.words() if word >> 24 & 0x1F < 8]
+    send(model, config_beats(words, commit=True))
+    table = model.active_table()
+    assert table.base == full.base and table.step == full.step
+    assert all(weight == 0 for row in table.weight for weight in row)
+
+    send(model, [sample_burst(0, 0, [0] * 16)])
+    blocks = send(model, frame(1, lambda channel: [4096] * 16))
+    assert blocks == [(line, [0] * 16) for line in range(LINES)]
