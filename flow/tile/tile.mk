@@ -101,7 +101,7 @@ TILE_STAGE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/stage_report.tc
 
 $(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/tile/wire_rc.tcl flow/tile/pre_cts.tcl flow/tile/post_cts.tcl))
 $(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
-$(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl))
+$(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl flow/tile/router_markers.tcl))
 $(eval $(call stamp_rule,tile-report,flow/tile/stage_report.tcl))
 
 $(TILE_BUILD)/cts/grebe_tile.odb: $(TILE_BUILD)/place/grebe_tile.def $(call stamp,tile-cts)
@@ -125,7 +125,7 @@ $(TILE_BUILD)/route/grebe_tile.odb: $(TILE_BUILD)/grt/grebe_tile.odb
 	cp $(TILE_RESULTS)/5_route.sdc $(@D)/grebe_tile.sdc
 	cp $(TILE_ORFS_HOME)/reports/asap7/grebe_tile/base/5_route_drc.rpt $(@D)/router_drc.rpt
 
-# stage reports: slack at both corners, clock tree, port registers and area
+# stage reports: slack at each corner, clock tree, port registers and area
 $(TILE_BUILD)/%/stage.rpt: $(TILE_BUILD)/%/grebe_tile.odb $(call stamp,tile-report)
 	STAGE_DATABASE=$(abspath $<) STAGE_PARASITICS=$(if $(filter cts,$*),placement,$(if $(filter grt,$*),global_routing,extraction)) \
 		REPORT=$(abspath $@) $(TILE_STAGE_REPORT) > $(@D)/stage_report.log 2>&1 \
