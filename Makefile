@@ -20,7 +20,7 @@ endef
 stamp = $(BUILD)/stamps/$(1).sha
 
 RTL_PKG := rtl/grebe_pkg.sv
-RTL_COMMON := rtl/grebe_clock_gate.sv rtl/grebe_sram.sv
+RTL_COMMON := rtl/grebe_clock_gate.sv rtl/grebe_reset_check.sv rtl/grebe_sram.sv
 TILE_RTL = $(RTL_PKG) $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv))
 TOP_RTL = $(RTL_PKG) $(RTL_COMMON) $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 SRAM_MODEL := macros/fakeram7_64x256.sv
@@ -46,8 +46,8 @@ signoff-function-bf:
 signoff-function-tile:
 	$(SIGNOFF) run signoff/grebe_tile.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function_grebe_tile
 
-signoff-early-tile: tile-gpl
-	$(SIGNOFF) run signoff/grebe_tile.toml --early $(TILE_GPL_DEF) -j $(SIGNOFF_JOBS)
+signoff-early-tile: $(CHECK_PLACED_DEF)
+	$(SIGNOFF) run signoff/grebe_tile.toml --early $(CHECK_PLACED_DEF) -j $(SIGNOFF_JOBS)
 
 signoff-early-bf: synth-top
 	$(SIGNOFF) run signoff/grebe_bf.toml --early $(BUILD)/grebe_bf/synth/synth.v -j $(SIGNOFF_JOBS)

@@ -3,6 +3,7 @@
   "files": [
     "rtl/grebe_pkg.sv",
     "rtl/grebe_clock_gate.sv",
+    "rtl/grebe_reset_check.sv",
     "rtl/grebe_sram.sv",
     "rtl/tile/grebe_aligner.sv",
     "rtl/tile/grebe_apodizer.sv",

@@ -26,6 +26,9 @@ package grebe_pkg;
   localparam int STEP_BITS = 12;
   localparam int DELAY_MAX = 1919;
 
+  // reset
+  localparam int RESET_CYCLES = 4;
+
   // memory
   localparam int ADDRESS_BITS = 6;
   localparam int SRAM_WORDS = 64;

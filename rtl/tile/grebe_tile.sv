@@ -244,10 +244,14 @@ module grebe_tile
 
   assign busy = generator_busy || |valid_pipe || sum_ready || product_ready || partial_ready || sender_busy;
 
-  // checks start after the first reset, since registers power up unknown
-  logic checked = 1'b0;
+  // checks
+  logic checked;
 
-  always_ff @(posedge clk) if (reset) checked <= 1'b1;
+  grebe_reset_check u_check (
+    .clk    (clk),
+    .reset  (reset),
+    .checked(checked)
+  );
 
   assert property (@(posedge clk) disable iff (reset || !checked) apply |-> !busy);
 

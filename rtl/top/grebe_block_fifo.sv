@@ -66,10 +66,14 @@ module grebe_block_fifo
     end
   end
 
-  // checks start after the first reset, since registers power up unknown
-  logic checked = 1'b0;
+  // checks
+  logic checked;
 
-  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+  grebe_reset_check u_check (
+    .clk    (clk),
+    .reset  (!rst_n),
+    .checked(checked)
+  );
 
   no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(write && !read && count == COUNT_BITS'(DEPTH)));
   no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(read && empty));

@@ -207,10 +207,14 @@ module grebe_frame_sequencer
     end
   end
 
-  // checks start after the first reset, since registers power up unknown
-  logic checked = 1'b0;
+  // checks
+  logic checked;
 
-  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+  grebe_reset_check u_check (
+    .clk    (clk),
+    .reset  (!rst_n),
+    .checked(checked)
+  );
 
   read_lockstep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) read_strobe == '0 || read_strobe == '1);
   credit_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) credits <= CREDIT_BITS'(CREDITS));

@@ -94,10 +94,14 @@ module grebe_memory_port
 
   assign read_strobe = even_enable_q & !even_write_q;
 
-  // checks start after the first reset, since registers power up unknown
-  logic checked = 1'b0;
+  // checks
+  logic checked;
 
-  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+  grebe_reset_check u_check (
+    .clk    (clk),
+    .reset  (!rst_n),
+    .checked(checked)
+  );
 
   // the sequencer keeps reads and writes apart
   no_collision: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) !(rd_enable && selected));

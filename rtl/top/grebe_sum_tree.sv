@@ -149,10 +149,14 @@ module grebe_sum_tree
   assign block_valid = valid_beat & (beat_count == 2'(BEATS - 1));
   assign block_data = {beat_q, g_held[2].value, g_held[1].value, g_held[0].value};
 
-  // checks start after the first reset, since registers power up unknown
-  logic checked = 1'b0;
+  // checks
+  logic checked;
 
-  always_ff @(posedge clk) if (rst_n !== 1'b1) checked <= 1'b1;
+  grebe_reset_check u_check (
+    .clk    (clk),
+    .reset  (!rst_n),
+    .checked(checked)
+  );
 
   lockstep: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checked) valid_in == '0 || valid_in == '1);
 
