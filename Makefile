@@ -72,3 +72,42 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# whole sign-off: every level from the sources to GDS, tile first, then the sign-off
+# command at each level and the project's own checks; every step runs
+SIGNOFF_STEPS := tile-final tile-views signoff-tile top-final signoff-bf \
+	check-floorplan-tile-final check-floorplan-top tile-bitslice scan-shift-tile scan-shift-top \
+	fourstate flat-timing
+
+.PHONY: signoff signoff-tile signoff-bf check-floorplan-tile-final scan-shift-tile scan-shift-top
+
+signoff-tile:
+	$(SIGNOFF) run signoff/grebe_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-bf:
+	$(SIGNOFF) run signoff/grebe_bf.toml -j $(SIGNOFF_JOBS)
+
+check-floorplan-tile-final:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=tile CHECK_TILE_DEF=$(BUILD)/grebe_tile/final/grebe_tile.def
+
+scan-shift-tile:
+	$(MAKE) --no-print-directory scan-shift LEVEL=tile SCAN_NETLIST=$(BUILD)/grebe_tile/final/final.v
+
+scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift LEVEL=top
+
+signoff:
+	@mkdir -p $(BUILD)/signoff-steps
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff-steps/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); result=pass; \
+		else \
+			failed=$$((failed + 1)); result=FAIL; \
+		fi; \
+		echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
+		grep -h '^SIGNOFF ' $(BUILD)/signoff-steps/$$step.log || true; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

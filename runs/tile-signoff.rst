@@ -63,3 +63,46 @@ Unchecked here: flat timing of the tile inside the top, and the timing views
 against the routed tile. The views were checked only for their corners: the
 clock-to-output of ``ring_out_valid`` at the smallest load reads 289 ps in the
 slow view, 211 ps in the typical one and 166 ps in the fast one.
+
+The reset check of the assertions was then changed to arm only once reset has
+been held for its minimum length, counted by a flag that powers up clear. The
+fourth run, ``signoff run signoff/grebe_tile.toml --record`` at revision
+bc72ac7 on the same DEF and GDS, passed every check and recorded its figures in
+``runs/signoff.csv``::
+
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  N/A   macros       the layout holds no macro
+  PASS  placement    4 of 4 items passed, 14 s
+  PASS  size         2 of 2 items passed, 28 s
+  PASS  design       14 of 14 items passed, 28 s
+  PASS  structure    7 of 7 items passed, 30 s
+  PASS  equiv        5 of 5 items passed, 70 s
+  PASS  lvs          7 of 7 items passed, 86 s
+  PASS  parasitics   3 of 3 items passed, 111 s
+  PASS  slack        30 of 30 items passed, 111 s
+  PASS  electrical   13 of 13 items passed, 111 s
+  PASS  corners      11 of 11 items passed, 111 s
+  PASS  grid         7 of 7 items passed, 134 s
+  PASS  routing      6 of 6 items passed, 183 s
+  PASS  crossings    2 of 2 items passed, 234 s
+  PASS  coverage     3 of 3 items passed, 255 s
+  PASS  exceptions   3 of 3 items passed, 378 s
+  PASS  clocks       10 of 10 items passed, 378 s
+  PASS  constrained  19 of 19 items passed, 378 s
+  PASS  sdc          20 of 20 items passed, 379 s
+  PASS  rtl          6 of 6 items passed, 388 s
+  PASS  bench        15 of 15 items passed, 403 s
+  PASS  gatesim      24 of 24 items passed, 535 s
+  PASS  drc          3 of 3 items passed, 552 s
+  PASS  power        3 of 3 items passed, 568 s
+  PASS  mutants      2 of 2 items passed, 570 s
+  PASS  ir           2 of 2 items passed, 587 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   goals        no [[goal]] has a bound
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_line_rate_msps=40.82 bench_cycles=5859 synth_cells=20762 die_area_um2=6407.7 core_area_um2=6016.8 cell_area_um2=3766.4 wire_length_um=1.473e+05 power_mw=8.4132 period_ns=1 setup_slack_ns=0.031193 hold_slack_ns=0.010273 timed_endpoints=18172 exceptions=2 excepted_endpoints=0
+  SIGNOFF PASS grebe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record

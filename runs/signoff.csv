@@ -1,0 +1,15 @@
+name,figure,value
+grebe_tile,bench_cycles,5859
+grebe_tile,bench_line_rate_msps,40.82
+grebe_tile,cell_area_um2,3766.38
+grebe_tile,core_area_um2,6016.76
+grebe_tile,die_area_um2,6407.74
+grebe_tile,excepted_endpoints,0
+grebe_tile,exceptions,2
+grebe_tile,hold_slack_ns,0.010273
+grebe_tile,period_ns,1
+grebe_tile,power_mw,8.41317
+grebe_tile,setup_slack_ns,0.031193
+grebe_tile,synth_cells,20762
+grebe_tile,timed_endpoints,18172
+grebe_tile,wire_length_um,147297
