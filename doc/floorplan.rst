@@ -1,12 +1,14 @@
 Grebe-BF floorplan
 ==================
 
-The slice ``grebe_bf`` is a rectangle of 528.228 x 308.880 um with every port
-on its south edge. The eight tiles stand in two rows of four, as mirrored
-pairs on either side of a central spine. Each tile has its SRAM pair beside
-its outer edge, and the spine holds the top's own logic (input stage, frame
-sequencer, injector, sum tree and output FIFO). A south strip under the rows
-holds the port registers, and a row channel runs between the two rows.
+The slice ``grebe_bf`` is a rectangle of 496.368 x 310.230 um (aspect 1.600)
+with every port on its south edge. The eight tiles stand in two rows of four,
+as mirrored pairs on either side of a central spine. Each tile has its SRAM
+pair beside its outer edge, and the spine holds the top's own logic (input
+stage, frame sequencer, injector, sum tree and output FIFO). The north row is
+the south row flipped about the x axis, so the south row's tiles face a south
+strip with their bus pins and the north row's tiles face a north strip. Only a
+narrow row channel lies between the rows.
 
 .. figure:: pictures/grebe_bf_placed.png
    :width: 100%
@@ -17,9 +19,9 @@ holds the port registers, and a row channel runs between the two rows.
 Outline
 -------
 
-Sizes are in micrometres. Macros and rows step in multiples of 2.16 um, which
-is eight cell rows (0.27 um) and 45 M4 tracks (0.048 um), so the tile and SRAM
-pins stay on the routing grid.
+Sizes are in micrometres. The die is set by the rows and the strips along
+them, and its width by the aspect ratio of 1.6. The spine takes the width
+that the tile columns leave.
 
 ====================  ==================  ===================================
 Item                  Size                Derivation
@@ -28,35 +30,38 @@ tile                  47.088 x 136.080    tile abstract
 SRAM                  33.250 x 46.800     SRAM abstract
 tile channel          4.344               plain channel, at most 10
 SRAM to tile gap      10.800              read-wire fan-out, see `SRAM pairs`_
-south strip           12.960              widest strip cut, see `Routing cuts`_
-row channel           21.600              widest channel cut, see `Routing cuts`_
-spine                 152.064             pin field of 144.0 and margin
-top margin            2.160               clear of the north row
-die                   528.228 x 308.880   aspect 1.71
-core margin           1.080               every side, core of 161,356 um2
+south strip           10.056              widest strip cut, see `Routing cuts`_
+row channel           7.896               widest channel cut, at most 10
+north strip           17.958              widest strip cut
+spine                 120.204             pin field of 115.2 and margin
+core margin           1.080               every side, core of 152,251 um2
+die                   496.368 x 310.230   aspect 1.600
 ====================  ==================  ===================================
 
-The macros take 76,159 um2, 47.2% of the core. After placement the cells add
-3,886 um2, tap and end cells included, for a utilization of 49.6%.
+The macros take 76,159 um2 and the synthesis netlist 2,650 um2 (14,408
+cells), 51.8% of the core. The 13,477 tap cells add 393 um2, for a starting
+utilization of 52.0%.
 
 Tiles
 -----
 
 The tiles of a pair face each other. The east tile of each pair is the west
-tile flipped about the y axis (``MY``), so both put their read-data pins on
-the outer edge. Both rows have the same x positions.
+tile flipped about the y axis, so both put their read-data pins on the outer
+edge. The north row is the south row flipped about the x axis (``MX`` and
+``R180``), so its bus pins, on the tile's own south edge, face the north
+strip. Both rows have the same x positions.
 
 ==========  ===========  =====  =======  =======
 Tile        Orientation  Row    x        y
 ==========  ===========  =====  =======  =======
-u_tile0     R0           south  45.552   12.960
-u_tile1     MY           south  96.984   12.960
-u_tile2     R0           south  384.192  12.960
-u_tile3     MY           south  435.624  12.960
-u_tile4     R0           north  45.552   170.640
-u_tile5     MY           north  96.984   170.640
-u_tile6     R0           north  384.192  170.640
-u_tile7     MY           north  435.624  170.640
+u_tile0     R0           south  45.552   11.136
+u_tile1     MY           south  96.984   11.136
+u_tile2     R0           south  352.320  11.136
+u_tile3     MY           south  403.752  11.136
+u_tile4     MX           north  45.552   155.112
+u_tile5     R180         north  96.984   155.112
+u_tile6     MX           north  352.320  155.112
+u_tile7     R180         north  403.752  155.112
 ==========  ===========  =====  =======  =======
 
 The channel between the tiles of a pair carries no wires along the row and has
@@ -68,100 +73,108 @@ SRAM pairs
 The two SRAMs of tile n (``u_portN/u_sram_even/u_macro`` and
 ``u_portN/u_sram_odd/u_macro``) stack in one column beside the tile's outer
 edge, with their pin edge (M4, the whole left edge of the SRAM) facing the
-tile. West of an unflipped tile the SRAMs are flipped about the y axis (``MY``),
-east of a flipped tile they stay ``R0``.
+tile. West of an unmirrored tile the SRAMs are mirrored about the y axis, east
+of a mirrored tile they are not. The north pairs are the south pairs flipped
+about the x axis, like their tiles.
 
 The stacking is chosen by the read wires. For every order of the pair and
 every vertical flip of each SRAM, the SRAM pins are set level with the tile's
 read-data pins where the two groups can match, else the pair is centred on the
 tile, and the choice with the fewest read wires overlapping at one height is
-kept. With the present tile abstract the odd SRAM is below (tile y + 21.264)
-and the even SRAM above (tile y + 68.064), both unflipped. The pockets below
-and above the pair are 21.2 um tall.
+kept. With the present tile abstract the odd SRAM lies next to the tile's pin
+edge (tile y + 21.264 in the south row) and the even SRAM beyond it, 0.576 um
+(twelve M4 tracks) apart. Abutted or one track apart, their M4 edges break the
+spacing rule. The pockets between the pair and the strips are about 21 um
+tall.
 
-The tile abstract spreads its read-data pins along the whole west edge
-(``rd_data_odd`` from 1.06 to 130.57 um, ``rd_data_even`` from 5.29 to
-134.74 um, 0.24 to 0.29 um apart), while each SRAM gathers its 256 read pins
-in 12.3 um. The 512 read wires of a pair therefore fan out in the gap, and 256
-of them overlap at the worst height. At 48.6 vertical tracks a micrometre on M3
-and M5, half of them usable, that sets the gap to 10.8 um. Were the tile's
-read-data pins grouped at the middle of its west edge at the M4 pitch, even
-word above and odd below with bit 0 at the middle, the SRAM pins would meet
-them level, the gap would shrink to 2.16 um and the die to 485.5 x 308.9 um
-(aspect 1.57). The floorplan script takes either pin plan. A trial with the
-stand-in abstract, which has that pin plan, placed at 52.4% with 127.6 ps of
-setup slack, but its trial global route overflowed 1,047 gcells along the top
-margin, where the control wires of the north pockets ran. That plan would
-need a wider top margin.
+The tile spreads its read-data pins along its whole west edge (``rd_data_odd``
+from 1.16 to 130.67 um, ``rd_data_even`` from 5.39 to 134.84 um), because each
+lane's bit-sliced column is aligned with its read-data pins. Each SRAM gathers
+its 256 read pins in 12.3 um, so the 512 read wires of a pair fan out in the
+gap, and 256 of them overlap at the worst height. At 48.6 vertical tracks a
+micrometre on M3 and M5, half of them usable, that sets the gap to 10.8 um.
 
 Pockets
 -------
 
 The memory-port and write-data registers of pair n (cells named ``u_portN/*``)
-are placed in an inclusive region over the pair's column, from the SRAM's
-outer edge to the tile and over the tile's height. The cells that join them to
-the SRAMs and to each other on nets of three pins or fewer (the inverters
-behind QN outputs, the address multiplexers) go into the same region. Without
-them the placer pulls that glue into the spine, and the wires cross the tile
-along the row, where no layer is free (global routing then overflowed on
-31,500 tracks). Each pocket holds 273 register and about 290 glue cells.
+are placed in a region over the pair's column, from the SRAM's outer edge to
+the tile and over the tile's height. The cells that join them to the SRAMs and
+to each other on nets of three pins or fewer (the inverters behind QN outputs,
+the address multiplexers) go into the same region. Without them the placer
+pulls that glue into the spine, and the wires cross the tile along the row,
+where no layer is free. Each pocket holds 273 register and about 290 glue
+cells.
 
 The write-bus registers of the input stage (``u_input/write_*``, 268 cells)
-are placed in a region of the spine that spans the row channel's mouth,
-21.6 um above and below it. From there every pocket is about 390 um away at
-most. Placed near the pins, the far pockets missed the clock by 340 ps.
+are placed in a region of the spine from 43.2 um below the north strip to the
+die's north edge. From there the copies for the outer north pairs run along
+the north strip, those for the inner pairs enter their pockets from the
+spine, and those for the outer south pairs run down the columns over the
+north pairs' SRAMs or along the row channel. With the region at the mouth of
+the row channel, the copies for both outer pairs of each side ran along the
+row channel and overflowed 50 of its gcells at the east end.
+
+The regions serve global placement only. They are removed before the clock
+tree, because the detailed placer keeps every cell outside a group out of its
+region, which pushed the tree's leaf buffers out of the pockets (145 ps of
+clock slew at the pocket registers) and the SRAM clock buffers 36 to 46 um
+from their pins.
 
 Routing cuts
 ------------
 
 The top routes signals on M2 to M7. A tile blocks M1 to M6, so over a tile
 only M7 is free, and it runs north to south. Wires along a row therefore run
-only in the south strip, in the row channel and in the spine. The south row's
-tiles face the strip with their south-edge pins, and the north row's tiles
-face the row channel. The write bus (268 bits, broadcast to every pair) runs
-once in the row channel, where the pockets above the south pairs and below the
-north pairs meet it. The read loop closes within each tile's column, so no
-read wire crosses a cut. The ring runs from the injector through ``u_tile0``
-to ``u_tile3``, crosses the spine to ``u_tile7``, and returns through
-``u_tile4``, which sends back only its valid bit.
+only in the strips, in the row channel and in the spine. The south row's tiles
+face the south strip with their bus pins, and the north row's tiles face the
+north strip. The write bus (268 bits, broadcast to every pair) is counted in
+the north strip for the outer north pairs and in the row channel for the outer
+south pairs, which may also take it down their columns. The pairs beside the
+spine take it straight from the spine. The read loop closes within each
+tile's column, so no read wire crosses a cut. The ring runs from the injector
+through ``u_tile0`` to ``u_tile3``, crosses the spine to ``u_tile7``, and
+returns through ``u_tile4``, which sends back only its valid bit.
 
-Each cut is a north-south line. The cuts beside ``u_tile1`` and ``u_tile2`` lie
-in the channel between the tiles of a south pair and cross the strip. Those
-beside ``u_tile5`` and ``u_tile6`` lie in the same channels of the north row
-and cross the row channel. The mouths are the spine's edges. Tile control is
-the sequencer's seven bits, reset, scan enable and four scan chains in and
-out, 17 wires a tile. Port is the reset and read strobe of each pair beyond
-the cut.
+Each cut is a north-south line, either between the tiles of a pair or at the
+inner tile's edge next to the spine. Every wire to a tile pin inside the span
+of a tile crosses the cut at that tile's edge. Tile control is the
+sequencer's seven bits, reset, scan enable and four scan chains in and out,
+17 wires a tile. Port is the reset and read strobe of the outer pair.
 
-===================  =======  =======  ====  =====  ====  =====  ======  ======
-Cut                  Partial  Control  Ring  Write  Port  Wires  Height  Tracks
-===================  =======  =======  ====  =====  ====  =====  ======  ======
-beside T1, strip     121      17       66    0      0     204    12.96   808
-beside T5, channel   121      17       34    268    4     444    21.60   1347
-beside T2, strip     121      17       66    0      0     204    12.96   808
-beside T6, channel   121      17       66    268    4     476    21.60   1347
-west mouth, strip    242      34       66    0      0     342    12.96   808
-west mouth, channel  242      34       34    268    8     586    21.60   1347
-east mouth, strip    242      34       66    0      0     342    12.96   808
-east mouth, channel  242      34       66    268    8     618    21.60   1347
-===================  =======  =======  ====  =====  ====  =====  ======  ======
+============  ============  =======  =======  ====  =====  ====  =====  ======  ======  =====
+Strip         Cut           Partial  Control  Ring  Write  Port  Wires  Needed  Height  Share
+============  ============  =======  =======  ====  =====  ====  =====  ======  ======  =====
+south strip   T0 to T1      121      17       66    0      0     204    5.95    10.06   32.5%
+south strip   T1 to spine   242      34       66    0      0     342    9.97    10.06   54.5%
+south strip   spine to T2   242      34       66    0      0     342    9.97    10.06   54.5%
+south strip   T2 to T3      121      17       66    0      0     204    5.95    10.06   32.5%
+row channel   T0 to T1      0        0        0     268    2     270    7.87    7.90    54.8%
+row channel   T1 to spine   0        0        0     268    2     270    7.87    7.90    54.8%
+row channel   spine to T2   0        0        0     268    2     270    7.87    7.90    54.8%
+row channel   T2 to T3      0        0        0     268    2     270    7.87    7.90    54.8%
+north strip   T4 to T5      121      17       34    268    2     442    12.88   17.96   39.5%
+north strip   T5 to spine   242      34       34    268    2     580    16.90   17.96   51.8%
+north strip   spine to T6   242      34       66    268    2     612    17.84   17.96   54.6%
+north strip   T6 to T7      121      17       66    268    2     474    13.81   17.96   42.3%
+============  ============  =======  =======  ====  =====  ====  =====  ======  ======  =====
 
 The tracks along a row are those of M2 (seven in a 0.27 um cell row, 25.9 a
-micrometre), M4 (20.8) and M6 (15.6), 62.3 a micrometre. Half of them are
-taken as usable, for power straps, vias and the router's margin, so a strip
-carries 31.2 wires a micrometre. The strip needs 342 / 31.2 = 11.0 um and the
-row channel 618 / 31.2 = 19.8 um, rounded up to 12.96 and 21.60. The row
-channel is wider than the 10 um first planned for it because it carries the
-write bus as well as the north row's partials.
+micrometre), M4 (20.8) and M6 (15.6), 62.3 a micrometre. The strips carry no
+cells but the port registers, so 55% of them are taken as usable, 34.3 wires
+a micrometre. Needed is the widest cut over that figure, and the height that
+the rows leave (35.9 um) is shared among the strips in proportion to it.
+Share is the cut's wires over all the tracks of its strip.
 
-The spine is set by the pin field, 601 pins at 0.24 um (144 um). Across it,
-M3, M5 and M7 give 64.2 vertical tracks a micrometre, about 9,700 in all,
-against fewer than 1,000 wires that pass between the strip and the row channel.
+The spine is set by the pin field, 601 pins at 0.192 um (115.2 um). Across it,
+M3, M5 and M7 give 64.2 vertical tracks a micrometre, about 7,700 in all,
+against fewer than 1,500 wires that pass between the strips and the row
+channel.
 
 Pins
 ----
 
-Every port is on the south edge, on M5, 0.024 x 0.192 um, 0.24 um (five
+Every port is on the south edge, on M5, 0.024 x 0.192 um, 0.192 um (four
 tracks) apart, in one field centred on the spine. The order is the hub's,
 west to east: the control and scan ports first, then lane 0 to lane 15, each
 input lane beside its output lane. Within a bus, bit 0 is to the west. The
@@ -171,50 +184,50 @@ strip past the spine's mouths.
 =================  ====  ===========  ===========
 Port               Pins  West x (um)  East x (um)
 =================  ====  ===========  ===========
-in_tag             11    192.108      194.508
-in_valid           1     194.748      194.748
-in_ready           1     194.988      194.988
-in_error           1     195.228      195.228
-out_valid          1     195.468      195.468
-out_ready          1     195.708      195.708
-out_line           6     195.948      197.148
-clk                1     197.388      197.388
-rst_n              1     197.628      197.628
-scan_en            1     197.868      197.868
-scan_in            32    198.108      205.548
-scan_out           32    205.788      213.228
-in_data[15:0]      16    213.468      217.068
-out_data[15:0]     16    217.308      220.908
-in_data[31:16]     16    221.148      224.748
-out_data[31:16]    16    224.988      228.588
-in_data[47:32]     16    228.828      232.428
-out_data[47:32]    16    232.668      236.268
-in_data[63:48]     16    236.508      240.108
-out_data[63:48]    16    240.348      243.948
-in_data[79:64]     16    244.188      247.788
-out_data[79:64]    16    248.028      251.628
-in_data[95:80]     16    251.868      255.468
-out_data[95:80]    16    255.708      259.308
-in_data[111:96]    16    259.548      263.148
-out_data[111:96]   16    263.388      266.988
-in_data[127:112]   16    267.228      270.828
-out_data[127:112]  16    271.068      274.668
-in_data[143:128]   16    274.908      278.508
-out_data[143:128]  16    278.748      282.348
-in_data[159:144]   16    282.588      286.188
-out_data[159:144]  16    286.428      290.028
-in_data[175:160]   16    290.268      293.868
-out_data[175:160]  16    294.108      297.708
-in_data[191:176]   16    297.948      301.548
-out_data[191:176]  16    301.788      305.388
-in_data[207:192]   16    305.628      309.228
-out_data[207:192]  16    309.468      313.068
-in_data[223:208]   16    313.308      316.908
-out_data[223:208]  16    317.148      320.748
-in_data[239:224]   16    320.988      324.588
-out_data[239:224]  16    324.828      328.428
-in_data[255:240]   16    328.668      332.268
-out_data[255:240]  16    332.508      336.108
+in_tag             11    190.572      192.492
+in_valid           1     192.684      192.684
+in_ready           1     192.876      192.876
+in_error           1     193.068      193.068
+out_valid          1     193.260      193.260
+out_ready          1     193.452      193.452
+out_line           6     193.644      194.604
+clk                1     194.796      194.796
+rst_n              1     194.988      194.988
+scan_en            1     195.180      195.180
+scan_in            32    195.372      201.324
+scan_out           32    201.516      207.468
+in_data[15:0]      16    207.660      210.540
+out_data[15:0]     16    210.732      213.612
+in_data[31:16]     16    213.804      216.684
+out_data[31:16]    16    216.876      219.756
+in_data[47:32]     16    219.948      222.828
+out_data[47:32]    16    223.020      225.900
+in_data[63:48]     16    226.092      228.972
+out_data[63:48]    16    229.164      232.044
+in_data[79:64]     16    232.236      235.116
+out_data[79:64]    16    235.308      238.188
+in_data[95:80]     16    238.380      241.260
+out_data[95:80]    16    241.452      244.332
+in_data[111:96]    16    244.524      247.404
+out_data[111:96]   16    247.596      250.476
+in_data[127:112]   16    250.668      253.548
+out_data[127:112]  16    253.740      256.620
+in_data[143:128]   16    256.812      259.692
+out_data[143:128]  16    259.884      262.764
+in_data[159:144]   16    262.956      265.836
+out_data[159:144]  16    266.028      268.908
+in_data[175:160]   16    269.100      271.980
+out_data[175:160]  16    272.172      275.052
+in_data[191:176]   16    275.244      278.124
+out_data[191:176]  16    278.316      281.196
+in_data[207:192]   16    281.388      284.268
+out_data[207:192]  16    284.460      287.340
+in_data[223:208]   16    287.532      290.412
+out_data[223:208]  16    290.604      293.484
+in_data[239:224]   16    293.676      296.556
+out_data[239:224]  16    296.748      299.628
+in_data[255:240]   16    299.820      302.700
+out_data[255:240]  16    302.892      305.772
 =================  ====  ===========  ===========
 
 Power grid
@@ -241,55 +254,129 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
 0.114 um, because the default arrays break the cut spacing rules there. The
 platform gives M8 and M9 no resistance, so any grid analysis must first set
 8.4e-3 and 8.9e-3 ohm a square on them. With that set, the grid connects
-every cell and macro to both nets.
+every cell and macro to both nets. The tiles' grid has a halo of 0.2 um, which
+keeps the core's M6 straps clear of the tiles' own, since a strap that ended
+on a tile's corner broke the spacing rule.
 
 Placement
 ---------
 
-Placement runs at the slow corner (SS, 0.63 V, 100 C) with the synthesis
-netlist, the project's constraints and an ideal clock. Global placement is
-timing- and routability-driven at a target density of 0.40. The design is
+Placement runs at both corners (SS, 0.63 V, 100 C and FF) with the synthesis
+netlist, the project's constraints and an ideal clock. The rows are tapped
+with the RVT tap cell, the one that the tiles use, so that a check of the
+merged layout that knows only the top's cells still finds the tiles' taps.
+Global placement is timing- and routability-driven at a target density of
+0.40. The design is
 buffered and repaired for slew and load, legalized, and then repaired for
 setup and hold once more after detailed placement.
 
 ==============================  ===========  ========================
 Step                            Worst slack  Other figures
 ==============================  ===========  ========================
-global placement                -115.6 ps    overflow 0.080
-repair of slew and load         +2.9 ps      1,040 buffers, 853 resized
-detailed placement              +4.9 ps      max. displacement 90.8 um
-timing repair after placement   +90.6 ps     hold +10.8 ps, TNS 0
+timing repair after placement   -67.3 ps     TNS -622.5 ps, hold +17.0 ps
+trial global route              .            no gcell over
+placed cells                    .            57,429 cells, 5,983 um2, utilization 54.0%
 ==============================  ===========  ========================
 
-A trial global route of the placed design (M2 to M7, 25% of each layer held
-back) uses 11.6% of the tracks, with one gcell over by one track in the
-spine. The worst setup path then runs in the spine, from the input stage's
-tag register to the frame sequencer.
+The trial global route takes M2 to M7 with 25% of each layer held back. Every
+path that misses setup runs between a scan port and a north tile's scan pins
+(``scan_in`` into the tile, ``scan_out`` out of it). The top's scan segments
+are not yet stitched, so these ports are wired straight to the tiles, across
+about 550 um from the pin field to the north strip.
 
-The tile's timing view is a stand-in with a setup time of 35 ps (45 ps on the
-read-data pins) and a clock-to-output delay of 70 ps, so paths into and out of
-the tiles are only estimates until the tile's own views exist.
+Clock tree
+----------
+
+The tree is built for the top's 6,868 registers and the eight tile clock pins
+from BUFx12 cells, with clock wires estimated on M5 and the leaves aimed at a
+slew of 70 ps at SS. The tile's timing views give its own insertion as the mean
+arrival at its registers (167.5 ps at SS, 125.9 ps at TT, 102.2 ps at FF), so a
+tile clock pin is clocked that much ahead of the top's registers. Port delays
+are taken off while the tree is built and read again after it, because they
+count from the mean clock arrival.
+
+The SRAM clock pins are taken off the clock net before the tree is built, since
+the tree builder would put them on a tree of their own, far ahead of their
+registers. Afterwards each SRAM pair gets a BUFx12 in the gap next to its clock
+pins, fed from the tree net whose arrival puts the pins 80 ps (at SS) ahead of
+the median arrival at the pair's memory-port registers. A tile clock pin that
+lands more than 15 ps off the top's mean is hung the same way. The tap is
+chosen by measurement among the six nearest candidates within 120 um, and the
+tree nets give arrivals 20 to 40 ps apart, which sets the spread of the leads.
+
+The arrivals of the routed and extracted layout are:
+
+===========================================  =============  =============  =============
+Figure                                       SS             TT             FF
+===========================================  =============  =============  =============
+top's registers, mean (range)                462 (440-491)  350 (336-372)  286 (275-304)
+SRAM lead over its memory-port registers     74 to 106      52 to 77       40 to 59
+tile clock pins                              298 to 315     229 to 242     189 to 201
+tile registers against the top's mean        +3 to +20      +5 to +18      +6 to +18
+port registers, farthest from the mean       16.4           9.5            6.1
+worst clock slew at a register               37.8           27.6           .
+===========================================  =============  =============  =============
+
+Times are in picoseconds. The tile registers are the tile clock pin's arrival
+plus the tile's own insertion. The slew at TT is the sign-off figure.
+
+Repair and routing
+------------------
+
+Timing is repaired at SS and FF together, after the tree and after global
+routing, with margins of 10 ps for setup and hold. The SRAMs have a typical
+view only and keep the constraints' 10% derate at both corners. Signals route
+on M2 to M7, and M8 and M9 carry only the grid. A scripted round on the routed
+database extracts the wires, repairs what fails at either corner and reroutes
+the touched nets. Fill cells close the rows, and the GDS is merged with the
+tile's own GDS (the SRAMs are abstract views).
+
+==========================  =========  ========  ============  ==============================
+Stage                       Setup, SS  Hold, FF  Hold buffers  Other
+==========================  =========  ========  ============  ==============================
+clock tree and repair       -126.7 ps  +8.7 ps   2,936         43,043 cells
+global route and repair     .          .         1,233         92 gcells over, 11,896 buffers
+detailed route, extracted   -71.6 ps   +14.9 ps  .             no router violations
+round on the routed layout  -70.5 ps   +14.9 ps  0             4 nets rerouted
+==========================  =========  ========  ============  ==============================
+
+The final layout has 55,170 cells (taps and fill left out) at a utilization of
+54.5%, with 4,169 hold buffers, and 9.5% of the cells are SLVT. Setup at SS
+misses on four endpoints only (TNS -126.9 ps), the scan inputs of ``u_tile6``
+and ``u_tile7``, for the reason given under `Placement`_.
 
 Build
 -----
 
 ``make top-floorplan`` generates the floorplan and pin plan from the tile and
-SRAM abstracts and runs the floorplan, macro placement, tap cells and power
-grid. ``make top-place`` places the cells, writes the placed DEF
-(``build/grebe_bf/place/grebe_bf.def``) with a report of area, slack, grid and
-congestion, checks the floorplan in the DEF and draws the figure above. The
-check fails when a tile pair is not mirrored or its tiles stand more than
-10 um apart, when an SRAM does not face its tile or leaves the tile's height,
-or when a port is missing, off the south edge or out of order. While the
-tile's abstract is missing, a stand-in of the planned size is made with the
-pins of the interface specification (Grebe-BF interface, section Tile ports),
-its read-data pins grouped at the middle of the west edge.
+SRAM abstracts and the synthesis netlist, and runs the floorplan, macro
+placement, tap cells and power grid. ``make top-place`` places the cells,
+writes the placed DEF (``build/grebe_bf/place/grebe_bf.def``) with a report of
+area, slack, grid and congestion, checks the floorplan in the DEF and draws the
+figure above. The check fails when the die is off 1.6:1 by more than 1%, when a
+tile pair is not mirrored or its tiles stand more than 10 um apart, when a row
+does not face its own edge or the rows stand more than 10 um apart, when an
+SRAM does not face its tile or leaves the tile's height, or when a port is
+missing, off the south edge or out of order. The floorplan script fails when
+the starting utilization is more than half a point off 52%.
+
+``make top-cts``, ``top-grt`` and ``top-route`` build the later stages, each
+from the saved database of the one before, and ``top-eco`` and ``top-final``
+the repair round and the final DEF, GDS, database and netlist under
+``build/grebe_bf/final``. Each stage writes ``stage.rpt`` beside its database,
+with slack at SS, TT and FF, the clock arrivals above and the shares of area
+and flavours. The later stages need the tile's timing views.
+
+.. figure:: pictures/grebe_bf_routed.png
+   :width: 100%
+
+   Routed slice, wires on M4 to M7. North is up.
 
 Open items
 ----------
 
-- The clock tree, detailed routing and flat timing with the tile's own views
-  are not yet run.
-- The scan chains are not stitched, so the scan ports are placed but unused.
-- The via cut pitches of the grid are taken from the platform's known rules
-  and are not yet checked by a DRC run.
+- The top's scan segments are not stitched, so the scan ports are wired
+  straight to the tiles and the four scan inputs of the far north tiles miss
+  setup at SS.
+- The SRAM leads at FF (40 to 59 ps) stay under the 58 ps of hold that the SRAM
+  inputs need on three pairs, so some write-data pins carry hold buffers.

@@ -7,14 +7,21 @@ sys.path.insert(0, str(pathlib.Path(__file__).parent))
 from pins import pin_order  # noqa: E402
 
 MAX_TILE_CHANNEL = 10.0
+MAX_ROW_CHANNEL = 10.0
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
 
 # orientation names in DEF
 MIRRORED = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+FACING_NORTH = ("FS", "S")
+UNMIRRORED = ("N", "FS")
 
 
 def read_def(path):
     text = pathlib.Path(path).read_text()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / dbu for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)",
+                                                      text).groups()]
     components = {}
     section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
@@ -28,7 +35,7 @@ def read_def(path):
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", block)
         if name and place:
             pins[name.group(1).replace("\\", "")] = (int(place.group(1)) / dbu, int(place.group(2)) / dbu)
-    return components, pins
+    return components, pins, die
 
 
 def main():
@@ -37,7 +44,7 @@ def main():
     parser.add_argument("--tile-size", nargs=2, type=float, required=True)
     parser.add_argument("--sram-size", nargs=2, type=float, required=True)
     args = parser.parse_args()
-    components, pins = read_def(args.def_file)
+    components, pins, die = read_def(args.def_file)
     tile_w, tile_h = args.tile_size
     sram_w, sram_h = args.sram_size
     faults = []
@@ -67,13 +74,28 @@ def main():
         if not 0 <= channel <= MAX_TILE_CHANNEL:
             faults.append(f"u_tile{west} and u_tile{east} face each other across {channel:.3f} um")
 
+    # die shape, rows facing away from each other across a narrow channel
+    die_w, die_h = die[2] - die[0], die[3] - die[1]
+    if abs(die_w / die_h / ASPECT - 1) > ASPECT_TOLERANCE:
+        faults.append(f"die of {die_w:.3f} x {die_h:.3f} um has an aspect of {die_w / die_h:.3f}, not {ASPECT}")
+    for west, east in ((0, 1), (2, 3), (4, 5), (6, 7)):
+        north = west >= 4
+        for tile in (west, east):
+            if tile in tiles and (tiles[tile][2] in FACING_NORTH) != north:
+                faults.append(f"u_tile{tile} ({tiles[tile][2]}) does not face the {'north' if north else 'south'} edge")
+    for south in range(4):
+        if south in tiles and south + 4 in tiles:
+            gap = tiles[south + 4][1] - (tiles[south][1] + tile_h)
+            if not 0 <= gap <= MAX_ROW_CHANNEL:
+                faults.append(f"u_tile{south} and u_tile{south + 4} are {gap:.3f} um apart")
+
     # SRAM pins on the edge facing the tile, both SRAMs within the tile's height
     for (tile, word), (x, y, orient) in srams.items():
         if tile not in tiles:
             continue
         tx, ty, tile_orient = tiles[tile]
         pins_east = orient in ("FN", "S")
-        if tile_orient == "N":
+        if tile_orient in UNMIRRORED:
             if not pins_east or x + sram_w > tx:
                 faults.append(f"SRAM {word} of tile {tile} does not face the tile's west edge")
         elif pins_east or x < tx + tile_w:
@@ -100,7 +122,9 @@ def main():
         print("FAIL", fault)
     if faults:
         sys.exit(1)
-    print(f"PASS floorplan: 8 tiles, 16 SRAMs, {len(order)} south pins in order")
+    channel = min(tiles[south + 4][1] - tiles[south][1] - tile_h for south in range(4))
+    print(f"PASS floorplan: die {die_w:.3f} x {die_h:.3f} um (aspect {die_w / die_h:.3f}), 8 tiles, "
+          f"row channel {channel:.3f} um, 16 SRAMs, {len(order)} south pins in order")
 
 
 if __name__ == "__main__":

@@ -7,8 +7,18 @@ export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
 export ADDITIONAL_LEFS = $(TILE_LEF) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-export CORNER = WC
+export ADDITIONAL_GDS = $(TILE_GDS)
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# the tiles are tapped with the RVT cell, and one tap master for both levels lets the well
+# check of the merged layout find the tiles' taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_FAST_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # floorplan
 include $(FLOORPLAN_DATA)/floorplan.mk
@@ -18,11 +28,13 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
-# routing
-export MAX_ROUTING_LAYER = M7
-
 # placement
 export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
+export OR_SEED = 1
+
+# clock tree, repair, routing and the final report
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk

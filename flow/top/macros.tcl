@@ -73,14 +73,14 @@ foreach tile {0 1 2 3 4 5 6 7} {
   puts "pocket_${tile}: [llength $members] port cells, $glue glue cells"
 }
 
-# the write bus leaves the input stage at the mouth of the row channel, which lies
-# midway to every pair; near the pins it misses the clock at the far pockets
+# the write bus leaves the input stage at the mouth of the north strip, so that the copies
+# for the outer pairs run along that strip and down their columns, and not along the row channel
 lassign $spine spine_x0 spine_x1
-lassign $channel channel_y0 channel_y1
+lassign $north_strip north_y0 north_y1
 set region [odb::dbRegion_create $block write_bus]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr { round($spine_x0 * $dbu) }] [expr { round(($channel_y0 - 21.6) * $dbu) }] \
-  [expr { round($spine_x1 * $dbu) }] [expr { round(($channel_y1 + 21.6) * $dbu) }]
+odb::dbBox_create $region [expr { round($spine_x0 * $dbu) }] [expr { round(($north_y0 - 43.2) * $dbu) }] \
+  [expr { round($spine_x1 * $dbu) }] [expr { round($north_y1 * $dbu) }]
 set group [odb::dbGroup_create $region write_bus]
 set members 0
 foreach inst [$block getInsts] {

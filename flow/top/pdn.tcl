@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# tiles, supply straps on M6
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells grebe_tile -halo {0 0 0 0}
+# tiles, supply straps on M6; the halo keeps the core's M6 straps clear of the tiles' own
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells grebe_tile -halo {0.2 0.2 0.2 0.2}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs, supply straps on M4

@@ -8,7 +8,8 @@ TOP_CHAINS = 32
 
 LAYER = "M5"
 TRACK_OFFSET, TRACK_PITCH = 0.012, 0.048
-PIN_TRACKS = 5
+PIN_TRACKS = 4
+PIN_PITCH = PIN_TRACKS * TRACK_PITCH
 PIN_SIZE = (0.024, 0.192)
 
 # west end, in the hub's order
@@ -52,7 +53,7 @@ def main():
     text = pathlib.Path(args.floorplan).read_text()
     x0, x1 = map(float, re.search(r"set spine \{([\d.]+) ([\d.]+)\}", text).groups())
     order = pin_order()
-    pitch = PIN_TRACKS * TRACK_PITCH
+    pitch = PIN_PITCH
     span = (len(order) - 1) * pitch
     first = round(((x0 + x1 - span) / 2 - TRACK_OFFSET) / TRACK_PITCH) * TRACK_PITCH + TRACK_OFFSET
     if first < x0 or first + span > x1:

@@ -5,26 +5,32 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/grebe_bf/base
 TOP_PICTURE := doc/pictures/grebe_bf_placed.png
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
-# tile views: the tile's own abstract once it exists, else the stand-in
+# tile views: the routed tile's own, else its placed abstract with the timing stand-in
+TILE_VIEWS := $(BUILD)/grebe_tile/views
 TILE_ABSTRACT := $(BUILD)/grebe_tile/abstract
-TILE_LEF := $(firstword $(wildcard $(TILE_ABSTRACT)/grebe_tile.lef) $(TOP_BUILD)/standin/grebe_tile.lef)
-TILE_LIB := $(firstword $(wildcard $(TILE_ABSTRACT)/grebe_tile_slow.lib $(TILE_ABSTRACT)/grebe_tile.lib) \
-	$(TOP_BUILD)/standin/grebe_tile_slow.lib)
+TILE_LEF := $(firstword $(wildcard $(TILE_VIEWS)/grebe_tile.lef $(TILE_ABSTRACT)/grebe_tile.lef) \
+	$(TOP_BUILD)/standin/grebe_tile.lef)
+TILE_LIB := $(firstword $(wildcard $(TILE_VIEWS)/grebe_tile_slow.lib) $(TOP_BUILD)/standin/grebe_tile_slow.lib)
+TILE_FAST_LIB := $(firstword $(wildcard $(TILE_VIEWS)/grebe_tile_fast.lib) $(TOP_BUILD)/standin/grebe_tile_fast.lib)
+TILE_GDS := $(BUILD)/grebe_tile/final/grebe_tile.gds
 
-TOP_NETLIST ?= $(TOP_BUILD)/synth/synth.v
-TOP_SDC ?= constraints/grebe_bf.func.sdc
+TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
+TOP_SDC := constraints/grebe_bf.func.sdc
+CELL_LEFS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(abspath $(TOP_WORK)) \
-	NUM_CORES=3 \
+	NUM_CORES=4 \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
 	TOP_FLOW=$(CURDIR)/flow/top \
 	FLOORPLAN_DATA=$(abspath $(TOP_FLOOR)) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) \
 	TOP_SDC=$(abspath $(TOP_SDC)) \
 	TILE_LEF=$(abspath $(TILE_LEF)) \
-	TILE_LIB=$(abspath $(TILE_LIB))
+	TILE_LIB=$(abspath $(TILE_LIB)) \
+	TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) \
+	TILE_GDS=$(abspath $(TILE_GDS))
 
 TOP_FLOW_FILES := $(addprefix flow/top/,config.mk macros.tcl pdn.tcl floorplan.py pins.py)
 
@@ -37,13 +43,13 @@ top-place: $(TOP_BUILD)/place/grebe_bf.def $(TOP_PICTURE)
 $(TOP_BUILD)/standin/%: flow/top/standin.py
 	$(PYTHON) flow/top/standin.py $(TOP_BUILD)/standin
 
-$(eval $(call stamp_rule,top-floorplan,$(TOP_FLOW_FILES) $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB)))
-$(call stamp,top-floorplan): $(TILE_LEF) $(TILE_LIB)
+$(eval $(call stamp_rule,top-floorplan,$(TOP_FLOW_FILES) $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)))
+$(call stamp,top-floorplan): $(TOP_NETLIST)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(call stamp,top-floorplan)
-	@test -f $(TOP_NETLIST) || { echo "no netlist of grebe_bf at $(TOP_NETLIST)"; exit 1; }
 	rm -rf $(TOP_WORK) $(TOP_FLOOR)
-	$(PYTHON) flow/top/floorplan.py --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF) --out $(TOP_FLOOR)
+	$(PYTHON) flow/top/floorplan.py --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF) --netlist $(TOP_NETLIST) \
+		$(addprefix --cell-lef ,$(CELL_LEFS)) --out $(TOP_FLOOR)
 	$(PYTHON) flow/top/pins.py --floorplan $(TOP_FLOOR)/macro_places.tcl --out $(TOP_FLOOR)/pins.tcl \
 		--table $(TOP_FLOOR)/pins.rst
 	$(TOP_ORFS) floorplan
@@ -58,7 +64,7 @@ $(TOP_BUILD)/place/grebe_bf.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow
 	PLACED_DB=$< PLACED_DEF=$@ REPORT=$(TOP_BUILD)/place/report.txt PATHS=$(TOP_BUILD)/place/paths.txt CONGESTION=$(TOP_BUILD)/place/congestion.rpt \
 		LIB_FILES="$$($(TOP_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
 		SDC=$(TOP_RESULTS)/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(PNR_EXE) -threads 3 -no_init -exit flow/top/report.tcl
+		$(PNR_EXE) -threads 4 -no_init -exit flow/top/report.tcl
 	$(PYTHON) flow/top/check_floorplan.py $@ --tile-size $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\).*/\1 \2/p' $(TILE_LEF)) \
 		--sram-size 33.25 46.8 || { rm -f $@; exit 1; }
 	cat $(TOP_BUILD)/place/report.txt
@@ -68,5 +74,91 @@ $(TOP_PICTURE): $(TOP_BUILD)/place/grebe_bf.def flow/top/picture.tcl
 	PLACED_DEF=$< PICTURE=$@ LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 		$(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 		$(SRAM_LEF) $(TILE_LEF)" \
-		QT_QPA_PLATFORM=offscreen openroad -threads 3 -no_init -exit flow/top/picture.tcl
+		QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/top/picture.tcl
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; rm -f $@; exit 1; }
+
+# later stages: each saves its database under build/grebe_bf/STAGE and reports on it
+TILE_INSERTION = $(foreach corner,slow fast typical,$(corner) \
+	$(shell sed -n 's/.*mean clock arrival at the registers \([0-9.]*\) ps.*/\1/p' $(TILE_VIEWS)/grebe_tile_$(corner).rpt))
+TOP_STAGE_ORFS = $(TOP_ORFS) TILE_INSERTION="$(TILE_INSERTION)" \
+	TILE_TYPICAL_LIB=$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib)
+
+$(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+	flow/top/arrivals.tcl))
+$(eval $(call stamp_rule,top-route,flow/top/route.mk))
+$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl))
+$(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/top/arrivals.tcl))
+
+.PHONY: top-cts top-grt top-route top-eco top-final
+
+$(TOP_BUILD)/cts/grebe_bf.odb: $(TOP_BUILD)/place/grebe_bf.def $(call stamp,top-cts)
+	@test -f $(TILE_VIEWS)/grebe_tile_fast.rpt || { echo "the tile's timing views are missing"; exit 1; }
+	@mkdir -p $(@D)
+	CTS_REPORT=$(abspath $(@D)/arrivals.rpt) $(TOP_STAGE_ORFS) do-cts > $(@D)/cts.log 2>&1 \
+		|| { tail -20 $(@D)/cts.log; exit 1; }
+	cp $(TOP_RESULTS)/4_cts.odb $@
+	cp $(TOP_RESULTS)/4_cts.sdc $(@D)/grebe_bf.sdc
+	@cat $(@D)/arrivals.rpt
+
+$(TOP_BUILD)/grt/grebe_bf.odb: $(TOP_BUILD)/cts/grebe_bf.odb $(call stamp,top-route)
+	@mkdir -p $(@D)
+	$(TOP_STAGE_ORFS) do-grt > $(@D)/grt.log 2>&1 || { tail -20 $(@D)/grt.log; exit 1; }
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(@D)/grebe_bf.sdc
+
+# detailed routing and fill cells
+$(TOP_BUILD)/route/grebe_bf.odb: $(TOP_BUILD)/grt/grebe_bf.odb
+	@mkdir -p $(@D)
+	$(TOP_STAGE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 \
+		|| { tail -20 $(@D)/route.log; exit 1; }
+	cp $(TOP_RESULTS)/5_route.odb $@
+	cp $(TOP_RESULTS)/5_route.sdc $(@D)/grebe_bf.sdc
+	cp $(TOP_WORK)/reports/asap7/grebe_bf/base/5_route_drc.rpt $(@D)/router_drc.rpt
+
+# stage reports: slack at three corners, clock arrivals, area and Vt shares
+$(TOP_BUILD)/%/stage.rpt: $(TOP_BUILD)/%/grebe_bf.odb $(call stamp,top-report)
+	STAGE_DATABASE=$(abspath $<) STAGE_PARASITICS=$(if $(filter cts,$*),placement,$(if $(filter grt,$*),global_routing,extraction)) \
+		REPORT=$(abspath $@) $(TOP_STAGE_ORFS) CORNERS='slow typical fast' \
+		TYPICAL_LIB_FILES="$$($(TOP_ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
+		$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" \
+		run RUN_SCRIPT=$(CURDIR)/flow/top/stage_report.tcl > $(@D)/stage_report.log 2>&1 \
+		|| { tail -20 $(@D)/stage_report.log; exit 1; }
+	@sed -n '/^== summary/,$$p' $@
+
+top-cts: $(TOP_BUILD)/cts/stage.rpt
+top-grt: $(TOP_BUILD)/grt/stage.rpt
+top-route: $(TOP_BUILD)/route/stage.rpt
+
+# one repair round on the routed and extracted database
+$(TOP_BUILD)/eco/grebe_bf.odb: $(TOP_BUILD)/route/grebe_bf.odb $(call stamp,top-eco)
+	@mkdir -p $(@D)
+	ROUTED_DATABASE=$(abspath $<) ECO_DATABASE=$(abspath $@) REPORT=$(abspath $(@D)/eco.rpt) \
+		$(TOP_STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl > $(@D)/eco.log 2>&1 \
+		|| { rm -f $@; tail -20 $(@D)/eco.log; exit 1; }
+	cp $(TOP_BUILD)/route/grebe_bf.sdc $(@D)/grebe_bf.sdc
+	@cat $(@D)/eco.rpt
+
+top-eco: $(TOP_BUILD)/eco/stage.rpt
+
+# final files from the repaired database, in a flow variant of their own
+TOP_FINAL_RESULTS := $(TOP_WORK)/results/asap7/grebe_bf/final
+TOP_ROUTED_PICTURE := doc/pictures/grebe_bf_routed.png
+
+$(TOP_BUILD)/final/grebe_bf.def: $(TOP_BUILD)/eco/grebe_bf.odb
+	@mkdir -p $(@D) $(TOP_FINAL_RESULTS)
+	cp $< $(TOP_FINAL_RESULTS)/5_route.odb
+	cp $(TOP_BUILD)/eco/grebe_bf.sdc $(TOP_FINAL_RESULTS)/5_route.sdc
+	$(TOP_STAGE_ORFS) FLOW_VARIANT=final do-finish do-gds > $(@D)/final.log 2>&1 || { tail -20 $(@D)/final.log; exit 1; }
+	cp $(TOP_FINAL_RESULTS)/6_final.odb $(@D)/grebe_bf.odb
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(@D)/grebe_bf.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/grebe_bf.v
+	cp $(TOP_FINAL_RESULTS)/6_final.def $@
+
+$(TOP_ROUTED_PICTURE): $(TOP_BUILD)/final/grebe_bf.def flow/top/picture.tcl
+	PLACED_DEF=$< PICTURE=$@ ROUTED=1 PICTURE_WIDTH=700 LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)" \
+		QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; rm -f $@; exit 1; }
+
+top-final: $(TOP_BUILD)/final/grebe_bf.def $(TOP_ROUTED_PICTURE)

@@ -1,0 +1,94 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ROUTED_DATABASE)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set report [open $::env(REPORT) w]
+
+proc extract_all { spef } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  # one read for each corner, or the fast corner keeps the slow one's values
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $spef
+  }
+}
+
+proc slack_line { report label } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+  set line [format "%s: setup %.1f ps, tns %.1f ps, hold %.1f ps, hold tns %.1f ps" $label $setup $tns $hold $hold_tns]
+  puts $report $line
+  puts $line
+  list $setup $hold
+}
+
+proc placement_state { block } {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+extract_all [file rootname $::env(ECO_DATABASE)]_before.spef
+lassign [slack_line $report "routed, extracted"] setup hold
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# hold first, since its buffers cost setup; setup is repaired only where it can be met, and
+# the paths between the scan ports and the tiles, which no sizing meets, are left as they are
+if { $setup >= $setup_margin && $hold >= 0 } {
+  puts $report "no repair needed"
+} else {
+  remove_fillers
+  set before [placement_state $block]
+  set hold_before [llength [get_cells -quiet hold*]]
+  global_route -start_incremental
+  if { $hold < 0 } {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  }
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+  detailed_placement
+  puts $report "hold buffers added: [expr { [llength [get_cells -quiet hold*]] - $hold_before }]"
+
+  # nets whose pins were added, resized or moved lose their wires and are routed again
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $report "[dict size $touched] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+write_db $::env(ECO_DATABASE)
+
+extract_all [file rootname $::env(ECO_DATABASE)]_after.spef
+slack_line $report "after the round, extracted"
+close $report

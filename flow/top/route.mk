@@ -1,0 +1,6 @@
+# global and detailed routing; M8 and M9 carry only the grid
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final report: the platform gives M8 and M9 no resistance, which stops the drop analysis
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
