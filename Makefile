@@ -33,6 +33,7 @@ include flow/tile/tile.mk
 include flow/top/top.mk
 -include checks/checks.mk
 -include tools/checks.mk
+-include flow/handoff.mk
 
 # sign-off runs; each run with --only gets a folder of its own
 SIGNOFF_JOBS ?= $(THREADS)

@@ -248,6 +248,26 @@ beside it (2,176 flops). The planned sizes are therefore corrected to about
 21,000 cells for the tile and 14,400 for the top's own logic. The outline of
 the top is derived in the floorplan document.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at revision f087a0c, the last change that the sign-off runs
+called for (the assertions arm only once reset has been held for its minimum
+length, so that gate-level runs from random start states pass). Any later RTL
+change needs a reason from a report, a review or a failing test.
+
+The outline follows from the frozen netlists and the starting utilizations.
+
+=====  ===============================================  ==================  =========
+Level  Figures it rests on                              Die (um)            Area um2
+=====  ===============================================  ==================  =========
+tile   3,453.1 um2 of cells with scan flops at 58%      47.088 x 136.080    6,407.7
+       of a 1:3 core (44.928 x 133.920 um, 57.4%)
+top    76,159 um2 of macros (8 tiles, 16 SRAMs) and     496.368 x 310.230   153,988
+       2,650 um2 of cells with 393 um2 of taps at 52%
+       of a 1.6:1 core (152,251 um2)
+=====  ===============================================  ==================  =========
+
 Routing and power
 -----------------
 
