@@ -3,12 +3,24 @@ Runs
 
 Each row is one run of a level's flow. Stage is the last stage reached. Slack
 is at SS for setup and at FF for hold, in ps, from the flow's own report at
-that stage (ideal clocks before the clock tree). The records below the table
-give the runs that decided something.
+that stage (ideal clocks before the clock tree) or from the sign-off command
+where the stage says so. DRC counts router markers, or sign-off's drc check
+where it ran. Area is the placed cell area without the macros. The records in
+this folder give the runs that decided something.
 
-=====  ==========  ================  =====  =====  =====  ========  =====  ========  ==============================
-Run    Level       Stage             WNS    TNS    Hold   Overflow  DRC    Area um2  Note
-=====  ==========  ================  =====  =====  =====  ========  =====  ========  ==============================
-t1     grebe_tile  detailed place    +8.5   0      -2.2   0         n/a    3,613     first placement, lane fences
-b1     grebe_bf    detailed place    +90.6  0      +10.8  0         n/a    3,886     first placement, die 528 x 309
-=====  ==========  ================  =====  =====  =====  ========  =====  ========  ==============================
+=====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================
+Run    Level       Stage                 WNS     TNS      Hold   Overflow  DRC     Area um2  Note
+=====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================
+t1     grebe_tile  detailed placement    +8.5    0        -2.2   0         .       3,613     lane fences, first placement
+t2     grebe_tile  clock tree, groute    +15.7   0        +7.9   0         .       .         port registers 33 ps early (tile-cts)
+t3     grebe_tile  clock tree, groute    +21.2   0        +8.1   0         .       .         port delays lifted while the tree is built
+t4     grebe_tile  detailed route        +25.6   0        +5.0   0         11      .         hold under the kept margin (tile-route)
+t5     grebe_tile  ECO, final            +25.7   0        +10.7  0         0       3,766     306 hold buffers, 699 nets rerouted
+t6     grebe_tile  sign-off              +31.2   0        +10.3  0         0       3,766     SIGNOFF PASS (tile-signoff)
+b1     grebe_bf    detailed placement    +90.6   0        +10.8  1 gcell   .       3,886     die 528 x 309, aspect 1.71, row channel 21.6
+b2     grebe_bf    detailed placement    -168.0  -1,593   +18.9  50 gcells .       .         die 496 x 310, north row flipped (top-floorplan)
+b3     grebe_bf    detailed placement    -75.9   -784.5   +17.5  1 gcell   .       .         write bus registers at the north end of the spine
+b4     grebe_bf    detailed route        .       .        .      55 gcells 10      .         abutted SRAMs break M4 spacing (top-route)
+b5     grebe_bf    clock tree            .       .        .      failed    .       .         wrong SRAM clock target, 6,783 hold buffers
+b6     grebe_bf    final, sign-off       -87.4   -126.9   +14.6  92 gcells 0       6,446     scan ports wired straight to the tiles (top-signoff)
+=====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================
