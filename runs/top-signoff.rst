@@ -41,10 +41,12 @@ same 1,984. The top now uses the RVT tap too.
 
 ``gatesim``: all 24 runs of the synthesis netlist fail from the all-ones start
 state, at 3 ns, on the tile's assertion that ``seq_apply`` finds the tile idle
-(``grebe_tile.sv`` line 252). From all ones, the reset check's ``armed`` flag
-starts set, so the assertion is live before the reset has come through the
-top's reset pipeline, while the top's sequencer register still drives
-``seq_apply`` high. This lies in the RTL, not in the layout.
+(``grebe_tile.sv`` line 252). The run was built before the assertions were
+changed to arm only once reset has been held for four cycles, and that line is
+the older assertion, whose flag was set by the first low level of a pipelined
+reset register. A gate-level run of its own on the present RTL
+(``signoff run signoff/grebe_bf.toml --only gatesim``) passed all 24 items,
+from every start state.
 
 ``levels``: the tile's own run says FAIL, and its RTL has changed since.
 ``record``: no recorded run of the top yet.
