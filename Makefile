@@ -37,7 +37,7 @@ include flow/top/top.mk
 
 # sign-off runs; each run with --only gets a folder of its own
 SIGNOFF_JOBS ?= $(THREADS)
-SIGNOFF_CI_CHECKS := lock,design,bench,mutants
+SIGNOFF_CI_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: signoff-function-bf signoff-function-tile signoff-early-bf signoff-early-tile
 
