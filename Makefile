@@ -77,16 +77,24 @@ ci:
 # whole sign-off: every level from the sources to GDS, tile first, then the sign-off
 # command at each level and the project's own checks; every step runs
 SIGNOFF_STEPS := tile-final tile-views signoff-tile top-final signoff-bf \
-	check-floorplan-tile-final check-floorplan-top tile-bitslice scan-shift-tile scan-shift-top \
+	check-floorplan-tile-final check-floorplan-top tile-bitslice tile-bitslice-final scan-shift-tile scan-shift-top \
 	fourstate flat-timing
 
-.PHONY: signoff signoff-tile signoff-bf check-floorplan-tile-final scan-shift-tile scan-shift-top
+.PHONY: signoff signoff-tile signoff-bf tile-bitslice-final check-floorplan-tile-final scan-shift-tile scan-shift-top
 
 signoff-tile:
 	$(SIGNOFF) run signoff/grebe_tile.toml -j $(SIGNOFF_JOBS)
 
 signoff-bf:
 	$(SIGNOFF) run signoff/grebe_bf.toml -j $(SIGNOFF_JOBS)
+
+# bit-slice report on the routed tile, the placement that is signed off
+tile-bitslice-final: $(BUILD)/grebe_tile/final/grebe_tile.def
+	@mkdir -p $(BUILD)/grebe_tile/bitslice_final
+	LEF_FILES="$(TILE_LEFS)" DEF_FILE=$< LANE_INSTANCE=g_lane REGISTER_MASTERS="SDF* DFF*" \
+		READ_DATA_BUSES="rd_data_even rd_data_odd" REPORT=$(BUILD)/grebe_tile/bitslice_final/bitslice.rpt \
+		$(OPENROAD) -exit -no_init -no_splash flow/common/bitslice_report.tcl > $(BUILD)/grebe_tile/bitslice_final/bitslice.log 2>&1; \
+		status=$$?; tail -2 $(BUILD)/grebe_tile/bitslice_final/bitslice.log; exit $$status
 
 check-floorplan-tile-final:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=tile CHECK_TILE_DEF=$(BUILD)/grebe_tile/final/grebe_tile.def
