@@ -7,30 +7,41 @@ channels in sixteen 64x256 SRAMs and forms 40 fixed-focus scanlines at
 apodization. It is a hard macro on ASAP7 at 1.0 GHz, built from eight copies
 of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
-![Placed slice](doc/pictures/grebe_bf_placed.png)
+![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: not signed off.** The RTL, reference model and testbench are
-complete and pass. Both levels are synthesized and placed at 1.0 GHz. The
-clock trees, routing, views and the whole sign-off runs are in progress; what
-is open is listed below and in `signoff/pending`.
+**Status: not signed off.** The tile is signed off (SIGNOFF PASS). The top is
+routed and its whole sign-off run is open; the items that still fail stand in
+`signoff/pending` with their figures and causes. The RTL is frozen at revision
+f087a0c.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | bench, RTL |
-| bit-exact output against the model | every run | 12 of 12 runs pass | bench, RTL |
-| mutants caught, all and control | 26 of 30, 14 of 20 | bars met at both levels | mutants, RTL |
-| line and branch coverage | 90% | 100% and 100% | coverage, RTL |
-| tile setup slack at SS, placed | at least 0 ps (within 50 ps at placement) | +8.5 ps | tile placement |
-| top setup slack at SS, placed | at least 0 ps (within 50 ps at placement) | +90.6 ps | top placement |
-| tile cells (planned 25,000) | estimate | 20,762 synthesized | synthesis |
-| top cells of its own (planned 13,000) | estimate | 14,408 synthesized | synthesis |
-| SLVT share of cells | at most 25% | tile 11.8%, top 0.3% | synthesis |
-| tile starting utilization | 58% | 57.4% | tile floorplan |
-| top starting utilization, aspect | 52%, 1.6:1 | open (floorplan rework) | top floorplan |
-| channels between tiles | at most 10 um | 4.3 um in pairs, row channel open | top floorplan |
-| static IR drop | 2.0% top, 1.0% tile | not yet run | |
+Figures come from the sign-off command's reports of each level
+(`build/signoff/NAME/report.json`) unless the run column names another step.
+The runs are recorded in `runs/`.
+
+| Target | Limit | Tile | Top | Run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS | open | `make signoff-tile`, `make signoff-bf` |
+| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +31.2 ps | -87.4 ps | slack |
+| hold slack, FF | at least 0 | +10.3 ps | +14.6 ps | slack |
+| port registers from the mean clock arrival | at most 30 ps | 23.4 ps | 15.4 ps | clocks |
+| clock-pin slew, typical | at most 60 ps | 45.3 ps | 27.6 ps | clocks |
+| SLVT share of cells | at most 25% | 9.6% | 9.5% | own floorplan check |
+| starting utilization | 58% tile, 52% top | 57.4% | 52.0% | floorplan |
+| outline aspect | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan |
+| plain channels between tiles | at most 10 um | | 4.34 um in pairs, 7.9 um between rows | floorplan |
+| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.30% | 1.68% | ir |
+| DRC, router markers | none beyond a stock block's | 0 | 0 | drc, routing |
+| bit-slice report | every lane register in its band | pass, 2,816 registers | every instance shares the tile | `make tile-bitslice-final` |
+| line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
+| bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
+| line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
+| mutants caught, all and control | 26 of 30, 14 of 20 | bars met | 28 of 30, 18 of 20 | mutants |
+| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,561 placed | 14,408 synthesized, 180,462 at all levels | size, placement |
+
+The top's setup miss is four paths from the scan input ports straight to the
+tiles' scan inputs, which the top's own scan segments replace once stitched.
 
 ## Layout of the repository
 
@@ -45,28 +56,40 @@ is open is listed below and in `signoff/pending`.
 | `flow/` | floorplan, power grid, placement, clock tree, routing and ECO scripts of each level |
 | `checks/` | the project's own checks, for what sign-off does not measure |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
-| `doc/` | specification, interface, floorplan, constraints, verification, design review |
+| `doc/` | specification, interface, floorplan, constraints, verification, integration, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | the tool-specific make includes, synthesis script and versions (see `tools/README.rst`) |
 
 ## Use
 
-The tools are those of the machine: the synthesis, place-and-route,
-simulation and equivalence tools named in `tools/README.rst`, OpenROAD-flow-scripts
-with the ASAP7 platform, Verilator, and the `signoff` command, which is the
-project's sign-off and must be installed.
+The project needs the machine's tools: the synthesis, place-and-route,
+simulation and equivalence tools named in `tools/README.rst`,
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout,
+Python 3 with pytest, and the `signoff` command, which is the project's
+sign-off.
 
 | Command | Result |
 |---|---|
+| `bash .ci/run` | the test command: installs the test runner and runs `make ci` |
 | `make cases` | regenerates the test cases from the reference model |
-| `make bench` | builds the testbench in Verilator and runs the twelve runs |
+| `make bench` | builds the testbench in Verilator and runs its twelve runs |
 | `make synth` | synthesizes both levels |
-| `make tile-place`, `make top-place` | floorplan and placement of each level |
-| `make ci` | the continuous-integration steps; `bash .ci/run` is the test command |
+| `make tile-final`, `make top-final` | each level from its netlist to GDS |
+| `make views` | the hand-off views in `build/handoff/` |
+| `make signoff` | every level from the sources to GDS, the sign-off command at each level, and the own checks |
 
-Build results go to `build/`, which may be a link to a cache folder.
+`make ci` runs the reference model's tests, the check that the committed cases
+are current, the sign-off command's lock, design, bench, mutants and coverage
+checks at both levels, the tile's flow through global placement with its gate
+checks and an equivalence proof of that netlist, the floorplan check, and the
+sign-off command's early runs of both levels. Build results go to `build/`,
+which may be a link to a cache folder.
 
 ## Open items
 
-- The lock plans 50,000 cells for the tile and 26,000 for the top, twice the
-  requirements' estimates; listed in `signoff/pending`.
+- The locked limits plan 50,000 cells for the tile and 26,000 for the top,
+  twice the requirements' estimates (`signoff/pending`, `limits-planned-cells`).
+- The top's whole sign-off run is open; its failing items are listed in
+  `signoff/pending`.
+- `make signoff` has not been run in full from a clean checkout; the tile's
+  part was rebuilt from a clean clone (see `runs/`).
