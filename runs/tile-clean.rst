@@ -6,7 +6,8 @@ home, ran ``make tile-final tile-views`` and then ``make signoff-tile``.
 Synthesis, floorplan, placement, the clock tree, routing, the ECO round and
 the views were rebuilt from the committed files alone. The final DEF and the
 slow Liberty view are byte-identical to those of the working build, and the
-GDS differs only in its header. The sign-off run of the rebuilt tile::
+GDS differs only in the time stamps of its library and structure records
+(compared record by record). The sign-off run of the rebuilt tile::
 
   PASS  record       16 of 16 items passed, 0 s
   SIGNOFF PASS grebe_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
