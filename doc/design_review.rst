@@ -22,8 +22,9 @@ column names the test or run that covers the finding.
      - high
      - SRAM clock pins run about 80 ps ahead of their driving registers; the
        top's registers stay balanced to the tiles' internal registers.
-     - top clock tree arrival report; hold at FF in sign-off; hold buffer
-       count in the run table (not yet run)
+     - top clock tree arrival report (SRAM clock pins 56 to 88 ps ahead of
+       the register mean at SS); hold at FF in sign-off (+14.6 ps); 4,169
+       hold buffers in the run table
    * - R2
      - After a reset in mid-frame or a lost burst, counting bursts gave frames
        that mixed two blocks, with ``in_error`` low.
@@ -38,7 +39,8 @@ column names the test or run that covers the finding.
      - high
      - The spine is the top's logic region; the south strip holds only port
        registers.
-     - top floorplan script and its channel check; placed layout picture
+     - top floorplan script and the floorplan check (channels 4.34 um in
+       pairs, 7.9 um between rows); routed layout picture
    * - R4
      - ``in_ready`` could not depend on the tag, so a burst taken during a run
        could be dropped as a duplicate and stall the next load.
@@ -63,7 +65,8 @@ column names the test or run that covers the finding.
      - One tile chain of about 4,000 flops broke the 1,500-flop limit.
      - medium
      - Four tile chains, 32 top chains of a top segment and one tile chain.
-     - scan shift simulation (not yet run); chain check of the placed design
+     - scan shift simulation of the tile's four chains (1,110 and 1,111
+       flops); chain check of the placed design
    * - R8
      - The read path used the typical 218 ps, and the north row's partial path
        was routed horizontally on the vertical M7.
@@ -71,15 +74,17 @@ column names the test or run that covers the finding.
      - The SRAM access is budgeted at 305 ps as an estimate, the partial path
        at 370 um with equal stages; horizontal legs run in the strip, row
        channel and spine, counted in the floorplan document.
-     - placed timing of the read and partial paths; cut counts in the
-       floorplan document
+     - routed timing of the read and partial paths in sign-off (tile +31.2
+       ps; no top path between the tiles and the tree among the misses); cut
+       counts in the floorplan document
    * - R9
      - Output registers at up to 580 ps of clock latency were thought to
        consume the 450 ps output budget.
      - none
      - No change. Port budgets count from the mean clock arrival at the
        registers; port registers stay within 50 ps of it.
-     - sign-off port skew and output slack (not yet run)
+     - sign-off port skew (15.4 ps at the top, 23.4 ps in the tile) and
+       output slack
    * - S1
      - Configuration beats sent after a commit but before the copy overwrote
        the pending bank, so the next run used parts of two tables.
