@@ -38,9 +38,9 @@ core margin           1.080               every side, core of 152,251 um2
 die                   496.368 x 310.230   aspect 1.600
 ====================  ==================  ===================================
 
-The macros take 76,159 um2 and the synthesis netlist 2,650 um2 (14,408
-cells), 51.8% of the core. The 13,477 tap cells add 393 um2, for a starting
-utilization of 52.0%.
+The macros take 76,159 um2 and the synthesis netlist 3,151 um2 (14,408
+cells, every flop counted as its scan twin), 52.1% of the core. The 13,477 tap
+cells add 393 um2, for a starting utilization of 52.3%.
 
 Tiles
 -----
@@ -265,24 +265,72 @@ Placement runs at both corners (SS, 0.63 V, 100 C and FF) with the synthesis
 netlist, the project's constraints and an ideal clock. The rows are tapped
 with the RVT tap cell, the one that the tiles use, so that a check of the
 merged layout that knows only the top's cells still finds the tiles' taps.
-Global placement is timing- and routability-driven at a target density of
-0.40. The design is
-buffered and repaired for slew and load, legalized, and then repaired for
-setup and hold once more after detailed placement.
+The top's 6,868 flops are swapped to their scan twins (``SDFH``) after the
+floorplan, and the scan segments are stitched after a first, plain global
+placement, as `Scan`_ describes. Global placement is then timing- and
+routability-driven at a target density of 0.40. The scan enable tree is built
+after it, and the design is buffered and repaired for slew and load, legalized,
+and then repaired for setup and hold once more after detailed placement.
 
 ==============================  ===========  ========================
 Step                            Worst slack  Other figures
 ==============================  ===========  ========================
-timing repair after placement   -67.3 ps     TNS -622.5 ps, hold +17.0 ps
-trial global route              .            no gcell over
-placed cells                    .            57,429 cells, 5,983 um2, utilization 54.0%
+timing repair after placement   -118.2 ps    TNS -606.6 ps, hold +18.7 ps
+trial global route              .            1 gcell over
+placed cells                    .            57,951 cells, 6,573 um2, utilization 54.3%
 ==============================  ===========  ========================
 
 The trial global route takes M2 to M7 with 25% of each layer held back. Every
-path that misses setup runs between a scan port and a north tile's scan pins
-(``scan_in`` into the tile, ``scan_out`` out of it). The top's scan segments
-are not yet stitched, so these ports are wired straight to the tiles, across
-about 550 um from the pin field to the north strip.
+path that misses setup under the ideal clock runs from a north tile's
+``scan_out`` pin straight to its port, across about 550 um from the north
+strip to the pin field. These paths meet setup once the tree is built and the
+wires are routed (see `Repair and routing`_). The floorplan check counts the
+placed cells and macros at 54.1% of the core, over its bound of 54%, because
+the scan flops add 500 um2 and the enable tree and the hold buffers on the
+scan paths about 70 um2 more.
+
+Scan
+----
+
+Each of the 32 chains starts at its port ``scan_in[k]``, runs through a segment
+of 214 or 215 top flops and enters ``u_tileN/scan_in[k mod 4]`` with N the
+integer part of k/4. The tile's own chain of 1,110 or 1,111 flops then ends on
+``scan_out[k]``. Every chain inverts once per flop, because the scan flops have
+only ``QN``.
+
+=======  ========  ====================  ==========================
+Tile     Chains    Top segments          Whole chains
+=======  ========  ====================  ==========================
+u_tile0   0 to 3   214, 215, 214, 215    1,324, 1,326, 1,324, 1,326
+u_tile1   4 to 7   214, 215, 215, 215    1,324, 1,326, 1,325, 1,326
+u_tile2   8 to 11  214, 215, 214, 215    1,324, 1,326, 1,324, 1,326
+u_tile3  12 to 15  214, 215, 215, 215    1,324, 1,326, 1,325, 1,326
+u_tile4  16 to 19  214, 215, 214, 215    1,324, 1,326, 1,324, 1,326
+u_tile5  20 to 23  214, 215, 215, 215    1,324, 1,326, 1,325, 1,326
+u_tile6  24 to 27  214, 215, 214, 215    1,324, 1,326, 1,324, 1,326
+u_tile7  28 to 31  214, 215, 215, 215    1,324, 1,326, 1,325, 1,326
+=======  ========  ====================  ==========================
+
+The segments are taken by location after the first global placement. Each tile
+takes an eighth of the top's flops, those whose detour on the way from the
+tile's four scan ports to its four scan pins is least. Flops are first given
+to the tile with the least detour while it has room, and then exchanged
+between every two tiles as long as an exchange of two flops shortens their
+detours in sum.
+Within a tile the flops are ordered by their progress from the ports to the
+pins, in bands of 32 flops. Each band is cut across its wider side into four
+lanes, one for each chain, and the lanes run back and forth from band to band.
+The first flop of each chain lies near its port and the last near its tile
+pin, so neither the port nor the tile pin sees a long wire in function. After
+the first placement the chains hold 47.6 mm of scan wire, with no hop over
+330 um.
+
+The enable reaches 6,898 pins (6,868 scan flops, 22 clock gates and the eight
+tiles' ``scan_en``). The buffers that placement puts on it are removed, because
+repair strung them up to 29 deep, and a tree of three levels is built in their
+place. The pins are cut into clusters of at most 32 pins and 40 um of half
+perimeter, each under a ``BUFx4``, and those buffers are grouped by eight under
+two more levels. The leaves are kept from later repair.
 
 Clock tree
 ----------
@@ -303,22 +351,27 @@ the median arrival at the pair's memory-port registers. A tile clock pin that
 lands more than 15 ps off the top's mean is hung the same way. The tap is
 chosen by measurement among the six nearest candidates within 120 um, and the
 tree nets give arrivals 20 to 40 ps apart, which sets the spread of the leads.
+Where no candidate lands within 20 ps, the search goes on at twice the reach.
+The search runs twice over all hung buffers, because a buffer on its first
+guess can load a leaf net with a long wire and move the registers on it, and
+with them the targets of the others. In one run the outer pair ``u_port0`` was
+left 53 ps behind its registers that way.
 
 The arrivals of the routed and extracted layout are:
 
 ===========================================  =============  =============  =============
 Figure                                       SS             TT             FF
 ===========================================  =============  =============  =============
-top's registers, mean (range)                462 (440-491)  350 (336-372)  286 (275-304)
-SRAM lead over its memory-port registers     74 to 106      52 to 77       40 to 59
-tile clock pins                              298 to 315     229 to 242     189 to 201
-tile registers against the top's mean        +3 to +20      +5 to +18      +6 to +18
-port registers, farthest from the mean       16.4           9.5            6.1
-worst clock slew at a register               37.8           27.6           .
+top's registers, mean (range)                424 (395-453)  326 (307-349)  269 (255-289)
+SRAM lead over its memory-port registers     81 to 97       57 to 69       43 to 53
+tile clock pins                              250 to 274     197 to 215     167 to 181
+tile registers against the top's mean        -7 to +18      -2 to +15      0 to +14
+port registers, farthest from the mean       20.1           12.5           11.0
+worst clock slew at a register               37.5           .              .
 ===========================================  =============  =============  =============
 
 Times are in picoseconds. The tile registers are the tile clock pin's arrival
-plus the tile's own insertion. The slew at TT is the sign-off figure.
+plus the tile's own insertion.
 
 Repair and routing
 ------------------
@@ -334,16 +387,17 @@ tile's own GDS (the SRAMs are abstract views).
 ==========================  =========  ========  ============  ==============================
 Stage                       Setup, SS  Hold, FF  Hold buffers  Other
 ==========================  =========  ========  ============  ==============================
-clock tree and repair       -126.7 ps  +8.7 ps   2,936         43,043 cells
-global route and repair     .          .         1,233         92 gcells over, 11,896 buffers
-detailed route, extracted   -71.6 ps   +14.9 ps  .             no router violations
-round on the routed layout  -70.5 ps   +14.9 ps  0             4 nets rerouted
+clock tree and repair       -20.9 ps   +10.0 ps  4,095         .
+global route and repair     -2.6 ps    .         1,459         325 gcell edges over, 11,535 buffers
+detailed route, extracted   +36.4 ps   +8.0 ps   .             no router violations
+round on the routed layout  +36.4 ps   +8.0 ps   0             no repair needed
 ==========================  =========  ========  ============  ==============================
 
-The final layout has 55,170 cells (taps and fill left out) at a utilization of
-54.5%, with 4,169 hold buffers, and 9.5% of the cells are SLVT. Setup at SS
-misses on four endpoints only (TNS -126.9 ps), the scan inputs of ``u_tile6``
-and ``u_tile7``, for the reason given under `Placement`_.
+The slack of the first two rows is the flow's own, at SS and FF together. At
+global route the worst path runs from ``u_tile7`` to ``scan_out[31]``. The
+final layout has 59,476 cells (taps and fill left out) at a utilization of
+55.1%, with 5,554 hold buffers, and 9.2% of the cells are SLVT. Most hold
+buffers lie on the scan hops, whose flops stand close together.
 
 Build
 -----
@@ -362,8 +416,10 @@ the starting utilization is more than half a point off 52%.
 
 ``make top-cts``, ``top-grt`` and ``top-route`` build the later stages, each
 from the saved database of the one before, and ``top-eco`` and ``top-final``
-the repair round and the final DEF, GDS, database and netlist under
-``build/grebe_bf/final``. Each stage writes ``stage.rpt`` beside its database,
+the repair round and the final DEF, GDS, database, netlist and extracted
+parasitics under ``build/grebe_bf/final``. ``make views`` writes the hand-off
+views into ``build/handoff/``, as the integration notes list them under
+Hand-off views. Each stage writes ``stage.rpt`` beside its database,
 with slack at SS, TT and FF, the clock arrivals above and the shares of area
 and flavours. The later stages need the tile's timing views.
 
@@ -375,8 +431,8 @@ and flavours. The later stages need the tile's timing views.
 Open items
 ----------
 
-- The top's scan segments are not stitched, so the scan ports are wired
-  straight to the tiles and the four scan inputs of the far north tiles miss
-  setup at SS.
-- The SRAM leads at FF (40 to 59 ps) stay under the 58 ps of hold that the SRAM
-  inputs need on three pairs, so some write-data pins carry hold buffers.
+- The placed cells and macros take 54.1% of the core, over the floorplan
+  check's bound of 54%, because the scan flops, their enable tree and the hold
+  buffers on the scan hops add about 0.4 points.
+- The SRAM leads at FF (43 to 53 ps) stay under the 58 ps of hold that the SRAM
+  inputs need, so some write-data pins carry hold buffers.

@@ -27,8 +27,26 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
+export FLOW_COMMON = $(TOP_FLOW)/../common
+
+# scan: flops swapped after the floorplan, segments stitched after the first placement
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_CHAINS = 32
+export SCAN_TILE_INSTANCE = u_tile
+export SCAN_TILE_CHAINS = 4
+export SCAN_TILE_LENGTH = 1111
+export SCAN_MAX_LENGTH = 1500
+export SCAN_ENABLE_LEAF_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_LEAF_FANOUT = 32
+export SCAN_ENABLE_LEAF_SPAN = 40
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 8
 
 # placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/first_place.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/scan_enable.tcl
 export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1

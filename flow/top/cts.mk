@@ -11,6 +11,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 80
 export TILE_CLOCK_TOLERANCE = 15
 export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TAP_ERROR = 20
 
 # timing repair at both corners
 export SETUP_SLACK_MARGIN = 10

@@ -173,7 +173,8 @@ def cell_area(netlist, sizes):
     area = 0.0
     cells = 0
     for master in re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", pathlib.Path(netlist).read_text(), re.M):
-        area += sizes[master]
+        # every flop is swapped to its scan twin after the floorplan
+        area += sizes[re.sub(r"^DFF([HL])QN(x)", r"SDF\1\2", master)]
         cells += 1
     return area, cells
 

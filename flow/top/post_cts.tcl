@@ -54,9 +54,10 @@ foreach net [$block getNets] {
     continue
   }
   set inst [$driver getInst]
-  set arrival [clock_arrival [get_pins [$inst getName]/[[$driver getMTerm] getName]] slow]
+  set pin [get_pins [$inst getName]/[[$driver getMTerm] getName]]
+  set arrival [clock_arrival $pin slow]
   if { $arrival != "" } {
-    lappend ::taps [list $net $arrival {*}[$inst getLocation]]
+    lappend ::taps [list $net $arrival {*}[$inst getLocation] $pin]
   }
 }
 puts "clock tree taps: [llength $::taps]"
@@ -159,27 +160,41 @@ proc arrival_error { target sink } {
   expr { abs([clock_arrival [sta_pin $sink] slow] - $target) }
 }
 
-foreach entry $::hung {
+# a buffer on its first guess can load a leaf net with a long wire and move the registers on it,
+# and with them the targets of the others, so the search runs twice
+foreach entry [concat $::hung $::hung] {
   lassign $entry buffer kind key sink
   set target [hang_target $kind $key]
   set input [$buffer findITerm A]
   set delay [expr { [clock_arrival [sta_pin $sink] slow] - [clock_arrival [sta_pin $input] slow] }]
   set box [$buffer getBBox]
-  set candidates {}
-  foreach tap $::taps {
-    lassign $tap net arrival tap_x tap_y
-    if { abs($tap_x - [$box xMin]) + abs($tap_y - [$box yMin]) <= $::reach } {
-      lappend candidates [list $net [expr { abs($arrival + $delay - $target) }]]
-    }
-  }
   set best [list [$input getNet] [arrival_error $target $sink]]
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 5] {
-    $input disconnect
-    $input connect [lindex $candidate 0]
-    estimate_parasitics -placement
-    set error [arrival_error $target $sink]
-    if { $error < [lindex $best 1] } {
-      set best [list [lindex $candidate 0] $error]
+
+  # an outer SRAM pair can see only late leaf nets within the reach: the search then goes on
+  # at twice the reach, and the longer wire is in the measurement
+  foreach reach [list $::reach [expr { 2 * $::reach }]] {
+    if { [lindex $best 1] <= $::env(CLOCK_TAP_ERROR) } {
+      break
+    }
+    # the arrivals are measured again, with the hung buffers in place
+    set candidates {}
+    foreach tap $::taps {
+      lassign $tap net arrival tap_x tap_y pin
+      if { abs($tap_x - [$box xMin]) + abs($tap_y - [$box yMin]) <= $reach } {
+        set arrival [clock_arrival $pin slow]
+        if { $arrival != "" } {
+          lappend candidates [list $net [expr { abs($arrival + $delay - $target) }]]
+        }
+      }
+    }
+    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 5] {
+      $input disconnect
+      $input connect [lindex $candidate 0]
+      estimate_parasitics -placement
+      set error [arrival_error $target $sink]
+      if { $error < [lindex $best 1] } {
+        set best [list [lindex $candidate 0] $error]
+      }
     }
   }
   $input disconnect

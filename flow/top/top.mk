@@ -1,4 +1,5 @@
 TOP_BUILD := $(BUILD)/grebe_bf
+TOP_CORES ?= 6
 TOP_FLOOR := $(TOP_BUILD)/floorplan
 TOP_WORK := $(TOP_BUILD)/orfs
 TOP_RESULTS := $(TOP_WORK)/results/asap7/grebe_bf/base
@@ -21,7 +22,7 @@ CELL_LEFS := $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(abspath $(TOP_WORK)) \
-	NUM_CORES=4 \
+	NUM_CORES=$(TOP_CORES) \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
 	TOP_FLOW=$(CURDIR)/flow/top \
 	FLOORPLAN_DATA=$(abspath $(TOP_FLOOR)) \
@@ -32,7 +33,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	TILE_FAST_LIB=$(abspath $(TILE_FAST_LIB)) \
 	TILE_GDS=$(abspath $(TILE_GDS))
 
-TOP_FLOW_FILES := $(addprefix flow/top/,config.mk macros.tcl pdn.tcl floorplan.py pins.py)
+TOP_FLOW_FILES := $(addprefix flow/top/,config.mk macros.tcl pdn.tcl floorplan.py pins.py post_floorplan.tcl) \
+	flow/common/scan_swap.tcl
 
 .PHONY: top-floorplan top-place
 
@@ -56,7 +58,9 @@ $(TOP_RESULTS)/2_floorplan.odb: $(call stamp,top-floorplan)
 
 # timing repair after detailed placement, so that the slack read here is not set by
 # gates left at their synthesis sizes
-$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(eval $(call stamp_rule,top-place,flow/top/first_place.tcl flow/top/scan_stitch.tcl flow/top/scan_enable.tcl))
+
+$(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top-place)
 	$(TOP_ORFS) place place_repair_timing
 
 $(TOP_BUILD)/place/grebe_bf.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow/top/report.tcl flow/top/check_floorplan.py
@@ -64,7 +68,7 @@ $(TOP_BUILD)/place/grebe_bf.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb flow
 	PLACED_DB=$< PLACED_DEF=$@ REPORT=$(TOP_BUILD)/place/report.txt PATHS=$(TOP_BUILD)/place/paths.txt CONGESTION=$(TOP_BUILD)/place/congestion.rpt \
 		LIB_FILES="$$($(TOP_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
 		SDC=$(TOP_RESULTS)/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(PNR_EXE) -threads 4 -no_init -exit flow/top/report.tcl
+		$(PNR_EXE) -threads 6 -no_init -exit flow/top/report.tcl
 	$(PYTHON) flow/top/check_floorplan.py $@ --tile-size $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\).*/\1 \2/p' $(TILE_LEF)) \
 		--sram-size 33.25 46.8 || { rm -f $@; exit 1; }
 	cat $(TOP_BUILD)/place/report.txt
@@ -152,10 +156,11 @@ $(TOP_BUILD)/final/grebe_bf.def: $(TOP_BUILD)/eco/grebe_bf.odb
 	cp $(TOP_FINAL_RESULTS)/6_final.odb $(@D)/grebe_bf.odb
 	cp $(TOP_FINAL_RESULTS)/6_final.gds $(@D)/grebe_bf.gds
 	cp $(TOP_FINAL_RESULTS)/6_final.v $(@D)/grebe_bf.v
+	cp $(TOP_FINAL_RESULTS)/6_final.spef $(@D)/grebe_bf.spef
 	cp $(TOP_FINAL_RESULTS)/6_final.def $@
 
 $(TOP_ROUTED_PICTURE): $(TOP_BUILD)/final/grebe_bf.def flow/top/picture.tcl
-	PLACED_DEF=$< PICTURE=$@ ROUTED=1 PICTURE_WIDTH=700 LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	PLACED_DEF=$< PICTURE=$@ ROUTED=1 PICTURE_WIDTH=600 LEFS="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 		$(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)" \
 		QT_QPA_PLATFORM=offscreen openroad -threads 1 -no_init -exit flow/top/picture.tcl > $(TOP_BUILD)/final/picture.log 2>&1 \
 		|| { tail -20 $(TOP_BUILD)/final/picture.log; exit 1; }

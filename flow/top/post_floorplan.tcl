@@ -1,0 +1,1 @@
+source [file join $::env(FLOW_COMMON) scan_swap.tcl]
