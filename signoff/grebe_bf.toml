@@ -26,7 +26,7 @@ gds = "build/grebe_tile/final/grebe_tile.gds"
 lib = { slow = "build/grebe_tile/views/grebe_tile_slow.lib", fast = "build/grebe_tile/views/grebe_tile_fast.lib", typical = "build/grebe_tile/views/grebe_tile_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by placement"
+reason = "scan flops are swapped in after the floorplan and stitched by placement, each chain a top segment ahead of a tile chain; the tiles' scan inputs therefore come from the last flop of a segment rather than from scan_in, and carry no function while scan_en is low, so the comparison holds scan data at 0; the shift path is simulated by the project's scan shift check"
