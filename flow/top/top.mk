@@ -6,13 +6,11 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/grebe_bf/base
 TOP_PICTURE := doc/pictures/grebe_bf_placed.png
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
-# tile views: the routed tile's own, else its placed abstract with the timing stand-in
+# tile views, built by the tile's flow when missing
 TILE_VIEWS := $(BUILD)/grebe_tile/views
-TILE_ABSTRACT := $(BUILD)/grebe_tile/abstract
-TILE_LEF := $(firstword $(wildcard $(TILE_VIEWS)/grebe_tile.lef $(TILE_ABSTRACT)/grebe_tile.lef) \
-	$(TOP_BUILD)/standin/grebe_tile.lef)
-TILE_LIB := $(firstword $(wildcard $(TILE_VIEWS)/grebe_tile_slow.lib) $(TOP_BUILD)/standin/grebe_tile_slow.lib)
-TILE_FAST_LIB := $(firstword $(wildcard $(TILE_VIEWS)/grebe_tile_fast.lib) $(TOP_BUILD)/standin/grebe_tile_fast.lib)
+TILE_LEF := $(TILE_VIEWS)/grebe_tile.lef
+TILE_LIB := $(TILE_VIEWS)/grebe_tile_slow.lib
+TILE_FAST_LIB := $(TILE_VIEWS)/grebe_tile_fast.lib
 TILE_GDS := $(BUILD)/grebe_tile/final/grebe_tile.gds
 
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
@@ -41,12 +39,8 @@ TOP_FLOW_FILES := $(addprefix flow/top/,config.mk macros.tcl pdn.tcl floorplan.p
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_BUILD)/place/grebe_bf.def $(TOP_PICTURE)
 
-# stand-in views of the tile
-$(TOP_BUILD)/standin/%: flow/top/standin.py
-	$(PYTHON) flow/top/standin.py $(TOP_BUILD)/standin
-
 $(eval $(call stamp_rule,top-floorplan,$(TOP_FLOW_FILES) $(TOP_NETLIST) $(TOP_SDC) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)))
-$(call stamp,top-floorplan): $(TOP_NETLIST)
+$(call stamp,top-floorplan): $(TOP_NETLIST) $(TILE_LEF) $(TILE_LIB) $(TILE_FAST_LIB)
 
 $(TOP_RESULTS)/2_floorplan.odb: $(call stamp,top-floorplan)
 	rm -rf $(TOP_WORK) $(TOP_FLOOR)
