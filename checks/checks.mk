@@ -14,6 +14,8 @@ CHECK_TILE_NETLIST ?= $(CHECK_PLACED_NETLIST)
 CHECK_TILE_SDC ?= constraints/grebe_tile.func.sdc
 CHECK_TILE_SYNTH ?= $(BUILD)/grebe_tile/synth/synth.v
 CHECK_TOP_DEF ?= $(BUILD)/grebe_bf/place/grebe_bf.def
+CHECK_TOP_TILE_DEF ?= $(BUILD)/grebe_tile/final/grebe_tile.def
+CHECK_TOP_SYNTH ?= $(BUILD)/grebe_bf/synth/synth.v
 CHECK_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
@@ -29,7 +31,7 @@ ifeq ($(LEVEL),top)
 check-floorplan:
 	@test -f $(CHECK_TOP_DEF) || { echo "check-floorplan: FAIL, no placed def of grebe_bf at $(CHECK_TOP_DEF)"; exit 1; }
 	$(PYTHON) checks/floorplan.py --level top --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_LEFS)) \
-		--lef $(TILE_LEF) --tile-def $(CHECK_TILE_DEF) --config flow/top/config.mk
+		--lef $(TILE_LEF) --tile-def $(CHECK_TOP_TILE_DEF) --netlist $(CHECK_TOP_SYNTH) --config flow/top/config.mk
 else
 check-floorplan: $(filter $(CHECK_PLACED_DEF),$(CHECK_TILE_DEF))
 	@test -f $(CHECK_TILE_DEF) || { echo "check-floorplan: FAIL, no placed def of grebe_tile at $(CHECK_TILE_DEF)"; exit 1; }

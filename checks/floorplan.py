@@ -203,10 +203,7 @@ def check_outline(check, level, design, lef, lef_paths, netlist):
         return
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
-    if level == "tile":
-        if not netlist:
-            check.fail("the tile's utilization needs the synthesized netlist (--netlist)")
-            return
+    if netlist:
         cells = Counter()
         for line in open(netlist):
             match = CELL.match(line)
@@ -219,6 +216,13 @@ def check_outline(check, level, design, lef, lef_paths, netlist):
             return
         area = sum(count * sizes[scan_master(name)] for name, count in cells.items())
         basis = "synthesized cells with scan flops"
+        if level == "top":
+            area += sum((box(c, lef)[2] - box(c, lef)[0]) * (box(c, lef)[3] - box(c, lef)[1])
+                        for c in blocks(design, lef).values())
+            basis += " and macros"
+    elif level == "tile":
+        check.fail("the tile's utilization needs the synthesized netlist (--netlist)")
+        return
     else:
         area = sum((box(c, lef)[2] - box(c, lef)[0]) * (box(c, lef)[3] - box(c, lef)[1])
                    for c in standard_cells(design, lef).values())
