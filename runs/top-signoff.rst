@@ -86,7 +86,7 @@ no function, so the comparison in function mode now holds the scan data at 0
 check, which passes on all 32 chains. A run of ``equiv`` and ``rtl`` alone on
 that configuration passed, and the first whole run was stopped during its drc
 so that the next could start at once. The whole run with a record,
-``signoff run signoff/grebe_bf.toml --record`` at revision 685c285, signed the
+``signoff run signoff/grebe_bf.toml --record`` at revision 80daf7f, signed the
 top off::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
