@@ -67,7 +67,7 @@ slow view, 211 ps in the typical one and 166 ps in the fast one.
 The reset check of the assertions was then changed to arm only once reset has
 been held for its minimum length, counted by a flag that powers up clear. The
 fourth run, ``signoff run signoff/grebe_tile.toml --record`` at revision
-bc72ac7 on the same DEF and GDS, passed every check and recorded its figures in
+f087a0c on the same DEF and GDS, passed every check and recorded its figures in
 ``runs/signoff.csv``::
 
   N/A   frozen       the configuration freezes nothing
