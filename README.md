@@ -9,39 +9,44 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: not signed off.** The tile is signed off (SIGNOFF PASS). The top is
-routed and its whole sign-off run is open; the items that still fail stand in
-`signoff/pending` with their figures and causes. The RTL is frozen at revision
-f087a0c.
+**Status: signed off at both levels.** The sign-off command gives SIGNOFF
+PASS for the tile (`signoff/grebe_tile.toml`) and for the top
+(`signoff/grebe_bf.toml`), and the project's own checks pass. One limit of the
+lock misstates the requirements and stands in `signoff/pending` (see Open
+items). The RTL is frozen at revision f087a0c.
 
 ## Targets and results
 
-Figures come from the sign-off command's reports of each level
-(`build/signoff/NAME/report.json`) unless the run column names another step.
-The runs are recorded in `runs/`.
+Figures come from the sign-off command's reports of the whole runs recorded in
+`runs/signoff.csv` (`runs/tile-signoff.rst`, `runs/top-signoff.rst`), unless
+the run column names another step. The own checks are recorded in
+`runs/own-checks.rst`.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS | open | `make signoff-tile`, `make signoff-bf` |
-| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +31.2 ps | -87.4 ps | slack |
-| hold slack, FF | at least 0 | +10.3 ps | +14.6 ps | slack |
-| port registers from the mean clock arrival | at most 30 ps | 23.4 ps | 15.4 ps | clocks |
-| clock-pin slew, typical | at most 60 ps | 45.3 ps | 27.6 ps | clocks |
-| SLVT share of cells | at most 25% | 9.6% | 9.5% | own floorplan check |
-| starting utilization | 58% tile, 52% top | 57.4% | 52.0% | floorplan |
-| outline aspect | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan |
-| plain channels between tiles | at most 10 um | | 4.34 um in pairs, 7.9 um between rows | floorplan |
-| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.30% | 1.68% | ir |
+| sign-off verdict | SIGNOFF PASS | PASS | PASS | `make signoff-tile`, `make signoff-bf` |
+| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +31.2 ps | +49.2 ps | slack |
+| hold slack, FF | at least 0 | +10.3 ps | +8.5 ps | slack |
+| flat timing across the levels | at least 0 | | setup +25.7 ps, hold +8.0 ps | `make flat-timing` |
+| port registers from the mean clock arrival | at most 30 ps | 23.4 ps | 20.5 ps | clocks |
+| clock-pin slew, typical | at most 60 ps | 45.3 ps | 27.1 ps | clocks |
+| SLVT share of cells | at most 25% | 9.6% | 5.0% | floorplan check |
+| starting utilization | 58% tile, 52% top | 57.4% | 52.1% | floorplan check |
+| outline | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan check |
+| plain channels between tiles | at most 10 um | | 4.34 um in pairs, 7.9 um between rows | floorplan check |
+| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.30% | 1.75% | ir |
 | DRC, router markers | none beyond a stock block's | 0 | 0 | drc, routing |
+| scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
 | bit-slice report | every lane register in its band | pass, 2,816 registers | every instance shares the tile | `make tile-bitslice-final` |
 | line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
 | bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | bars met | 28 of 30, 18 of 20 | mutants |
-| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,561 placed | 14,408 synthesized, 180,462 at all levels | size, placement |
+| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,561 placed | 14,408 synthesized, 59,476 placed | size, placement |
+| power, workload | | 8.4 mW | 186.0 mW, SRAMs at 3.5 mW each | power |
 
-The top's setup miss is four paths from the scan input ports straight to the
-tiles' scan inputs, which the top's own scan segments replace once stitched.
+Timing rests on the SRAM's typical-only view derated by 10%, so the read
+paths, the SRAM power and the drop are estimates.
 
 ## Layout of the repository
 
@@ -88,8 +93,13 @@ which may be a link to a cache folder.
 ## Open items
 
 - The locked limits plan 50,000 cells for the tile and 26,000 for the top,
-  twice the requirements' estimates (`signoff/pending`, `limits-planned-cells`).
-- The top's whole sign-off run is open; its failing items are listed in
-  `signoff/pending`.
-- `make signoff` has not been run in full from a clean checkout; the tile's
-  part was rebuilt from a clean clone (see `runs/`).
+  twice the requirements' estimates, so the sign-off size bar is looser than
+  the requirements. It stands in `signoff/pending` (`limits-planned-cells`);
+  the synthesized counts are within 1.5 times the requirements' figures.
+- `make signoff` has not run in one piece from a clean checkout. A fresh clone
+  rebuilt both levels to final DEFs identical to the signed-off ones and
+  passed the own checks, and the tile's sign-off ran there too
+  (`runs/tile-clean.rst`, `runs/own-checks.rst`); the top's sign-off ran on
+  the working build.
+- Six mutants survive, each with the reason no legal input shows it
+  (`doc/verification.rst`).
