@@ -77,10 +77,10 @@ ci:
 # whole sign-off: every level from the sources to GDS, tile first, then the sign-off
 # command at each level and the project's own checks; every step runs
 SIGNOFF_STEPS := tile-final tile-views signoff-tile top-final signoff-bf \
-	check-floorplan-tile-final check-floorplan-top tile-bitslice tile-bitslice-final scan-shift-tile scan-shift-top \
+	check-floorplan-tile-final check-floorplan-top check-floorplan-top-final tile-bitslice tile-bitslice-final scan-shift-tile scan-shift-top \
 	fourstate flat-timing
 
-.PHONY: signoff signoff-tile signoff-bf tile-bitslice-final check-floorplan-tile-final scan-shift-tile scan-shift-top
+.PHONY: signoff signoff-tile signoff-bf tile-bitslice-final check-floorplan-tile-final check-floorplan-top-final scan-shift-tile scan-shift-top
 
 signoff-tile:
 	$(SIGNOFF) run signoff/grebe_tile.toml -j $(SIGNOFF_JOBS)
@@ -98,6 +98,9 @@ tile-bitslice-final: $(BUILD)/grebe_tile/final/grebe_tile.def
 
 check-floorplan-tile-final:
 	$(MAKE) --no-print-directory check-floorplan LEVEL=tile CHECK_TILE_DEF=$(BUILD)/grebe_tile/final/grebe_tile.def
+
+check-floorplan-top-final:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=top CHECK_TOP_DEF=$(BUILD)/grebe_bf/final/grebe_bf.def
 
 scan-shift-tile:
 	$(MAKE) --no-print-directory scan-shift LEVEL=tile SCAN_NETLIST=$(BUILD)/grebe_tile/final/final.v

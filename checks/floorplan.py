@@ -485,7 +485,7 @@ def check_enables(check, design, lef, enable="scan_en"):
             continue
         net = net_of.get((name, "SE"))
         inversions = 0
-        for _ in range(16):
+        for _ in range(256):
             source = driver.get(net)
             if source is None or source[0] == "PIN":
                 break

@@ -30,7 +30,7 @@ the run column names another step. The own checks are recorded in
 | flat timing across the levels | at least 0 | | setup +25.7 ps, hold +8.0 ps | `make flat-timing` |
 | port registers from the mean clock arrival | at most 30 ps | 23.4 ps | 20.5 ps | clocks |
 | clock-pin slew, typical | at most 60 ps | 45.3 ps | 27.1 ps | clocks |
-| SLVT share of cells | at most 25% | 9.6% | 5.0% | floorplan check |
+| SLVT share of cells | at most 25% | 9.6% | 9.2% | floorplan check, final layouts |
 | starting utilization | 58% tile, 52% top | 57.4% | 52.1% | floorplan check |
 | outline | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan check |
 | plain channels between tiles | at most 10 um | | 4.34 um in pairs, 7.9 um between rows | floorplan check |
