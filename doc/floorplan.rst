@@ -354,8 +354,7 @@ tree nets give arrivals 20 to 40 ps apart, which sets the spread of the leads.
 Where no candidate lands within 20 ps, the search goes on at twice the reach.
 The search runs twice over all hung buffers, because a buffer on its first
 guess can load a leaf net with a long wire and move the registers on it, and
-with them the targets of the others. In one run the outer pair ``u_port0`` was
-left 53 ps behind its registers that way.
+with them the targets of the others.
 
 The arrivals of the routed and extracted layout are:
 

@@ -98,9 +98,17 @@ longer from the scan ports, and ``[[inserted]]`` listed only ports, so the
 comparison still took them as functional. A tile reads its scan inputs only in
 shift. With ``"u_tile*/scan_in*" = 0`` added to the held pins, both checks
 passed in runs of their own on this layout (``equiv`` 6 of 6, ``rtl`` 6 of 6).
-The configuration now holds ``scan_in*`` and ``u_tile*/scan_in*`` at 0, and
-mutants, macros, drc, levels, goals, faults and the record were left to the
-next whole run.
+The configuration now holds ``scan_in*`` and ``u_tile*/scan_in*`` at 0.
+
+The next whole run, with that configuration and the record, judged the same
+layout in 34 minutes and ended::
+
+   PASS  drc          3 of 3 items passed, 2037 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS grebe_bf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its DRC windows covered 320 of the die's 1,600, with 147,898 markers in the 14
+stock rules that are not judged, and it read 185.96 mW of power.
 
 Open
 ----
