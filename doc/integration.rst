@@ -64,7 +64,9 @@ Power
 -----
 
 The slice is fed at its M9 straps, where the chip's grid lands. M8 and M9
-carry only power. The static drop limit of 3% per rail is shared as 2.0% for
+carry only power. The abstract obstructs M1 to M7 and leaves M8 and M9 open so
+that the M9 supply pins stay reachable, so the chip's own M8 and M9 wiring must
+keep off the slice except where it joins those pins. The static drop limit of 3% per rail is shared as 2.0% for
 the top and 1.0% for the tile. Every SRAM is assumed to draw 3.5 mW; that
 figure is an estimate, because the SRAM views are abstract and their Liberty
 is typical only.
