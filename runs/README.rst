@@ -25,6 +25,6 @@ b5     grebe_bf    clock tree            .       .        .      failed    .    
 b6     grebe_bf    final, sign-off       -87.4   -126.9   +14.6  92 gcells 0       6,446     scan ports wired straight to the tiles (top-signoff)
 b7     grebe_bf    detailed placement    -21.3   -31.5    -12.6  .         .       .         32 scan segments stitched (top-scan)
 b8     grebe_bf    global route          -18.7   -18.7    +3.2   0         .       .         14,044 hold buffers in all           
-b9     grebe_bf    final, sign-off       +49.2   0        +8.5   0         0       7,330     SIGNOFF PASS (top-signoff)
+b9     grebe_bf    final, sign-off       +49.2   0        +8.5   0         0       7,330     SIGNOFF PASS, 5,554 hold buffers
 t7     grebe_tile  clean rebuild         +31.2   0        +10.3  0         0       3,766     identical DEF, SIGNOFF PASS (tile-clean)
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================
