@@ -25,7 +25,9 @@ LIBERTY_TOP_PORTS ?= in_data[0]:sample in_tag[0]:tag_handshake in_valid:tag_hand
 LIBERTY_STA ?= sta
 LIBERTY_THREADS ?= 2
 LIBERTY_TIMEOUT ?= 1800
-LIBERTY_TRANSITION ?= 20
+# between two of the views' transition points (20 and 40 ps), so that a table column that the
+# flow raised to static timing of the layout is checked by interpolation, not read back
+LIBERTY_TRANSITION ?= 30
 LIBERTY_LOAD ?= 10
 
 # the kit's cell libraries of a corner, the set the flow reads

@@ -77,17 +77,56 @@ $(HANDOFF_WORK)/grebe_bf.sdc: $(call stamp,handoff-views)
 HANDOFF_TYPICAL_LIBS = $$($(TOP_ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
 	$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
-$(HANDOFF)/grebe_bf_%.lib: $(HANDOFF_TOP_FINAL)/grebe_bf.def $(HANDOFF_WORK)/grebe_bf.sdc $(call stamp,handoff-views)
+$(HANDOFF_WORK)/grebe_bf_%.lib: $(HANDOFF_TOP_FINAL)/grebe_bf.def $(HANDOFF_WORK)/grebe_bf.sdc $(call stamp,handoff-views)
 	@mkdir -p $(@D)
 	FINAL_DATABASE=$(abspath $(HANDOFF_TOP_FINAL)/grebe_bf.odb) VIEW_SDC=$(abspath $(HANDOFF_WORK)/grebe_bf.sdc) \
-		VIEW_LIB=$(abspath $(HANDOFF_WORK)/grebe_bf_$*.lib) \
+		VIEW_LIB=$(abspath $@) \
 		$(TOP_STAGE_ORFS) FLOW_VARIANT=final CORNERS=$* TYPICAL_LIB_FILES="$(HANDOFF_TYPICAL_LIBS)" \
 		run RUN_SCRIPT=$(CURDIR)/flow/top/views.tcl > $(HANDOFF_WORK)/$*.log 2>&1 \
-		|| { tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
-	cp $(HANDOFF_WORK)/grebe_bf_$*.lib $@
+		|| { rm -f $@; tail -20 $(HANDOFF_WORK)/$*.log; exit 1; }
+
+# The view writer forms each input's setup and hold from the paths that its own search finds,
+# and that search leaves out arcs between two outputs of one cell (the kit's full adders time
+# SN from CON). Static timing of the routed slice, in the same libraries, parasitics and
+# constraints, measures each input's checks at every constrained-transition point of its
+# tables, in four sessions a corner; a table column more than 0.5 ps below it is raised to it.
+# arcs/CORNER.rpt lists what was raised.
+HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
+HANDOFF_ARC_CHUNKS := 0 1 2 3
+HANDOFF_STA ?= sta
+HANDOFF_ARC_TIMEOUT ?= 1800
+handoff_upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYPICAL))
+
+$(eval $(call stamp_rule,handoff-arcs,flow/common/view_arcs.py flow/common/view_arcs.tcl))
+
+$(HANDOFF_ARCS)/%.points: $(HANDOFF_WORK)/grebe_bf_%.lib $(call stamp,handoff-arcs)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/common/view_arcs.py points --liberty $< --out $@
+
+define handoff_arc_chunk
+$(HANDOFF_ARCS)/$(1).$(2).txt: $(HANDOFF_ARCS)/$(1).points $(HANDOFF_WORK)/grebe_bf_$(1).lib $(call stamp,handoff-arcs)
+	awk 'NR % $(words $(HANDOFF_ARC_CHUNKS)) == $(2)' $$< > $(HANDOFF_ARCS)/$(1).$(2).points
+	LIB_FILES="$$$$($$(TOP_STAGE_ORFS) FLOW_VARIANT=final TYPICAL_LIB_FILES="$$(HANDOFF_TYPICAL_LIBS)" \
+			print-$(call handoff_upper,$(1))_LIB_FILES | sed -n 's/^$(call handoff_upper,$(1))_LIB_FILES: //p')" \
+		NETLISTS=$(abspath $(HANDOFF_TOP_FINAL)/grebe_bf.v) TOP=grebe_bf SPEF=$(abspath $(HANDOFF_WORK)/grebe_bf_$(1).spef) \
+		SDC=$(abspath $(HANDOFF_WORK)/grebe_bf.sdc) POINTS=$(HANDOFF_ARCS)/$(1).$(2).points OUT=$$@.new \
+		timeout $(HANDOFF_ARC_TIMEOUT) $(HANDOFF_STA) -no_splash -threads 1 -exit flow/common/view_arcs.tcl \
+		> $(HANDOFF_ARCS)/$(1).$(2).log 2>&1 || { rm -f $$@.new; tail -5 $(HANDOFF_ARCS)/$(1).$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(eval $(call handoff_arc_chunk,$(corner),$(chunk)))))
+
+$(HANDOFF)/grebe_bf_%.lib: $(HANDOFF_WORK)/grebe_bf_%.lib $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(HANDOFF_ARCS)/%.$(chunk).txt)
+	@mkdir -p $(@D)
+	{ for chunk in $(HANDOFF_ARC_CHUNKS); do grep -v '^end ' $(HANDOFF_ARCS)/$*.$$chunk.txt; done; \
+	  echo "end $$(cat $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(HANDOFF_ARCS)/$*.$(chunk).txt) | \
+		awk '$$1 == "end" { total += $$2 } END { print total + 0 }')"; } > $(HANDOFF_ARCS)/$*.txt
+	$(PYTHON) flow/common/view_arcs.py correct --liberty $< --measured $(HANDOFF_ARCS)/$*.txt \
+		--out $@.new --report $(HANDOFF_ARCS)/$*.rpt
+	mv $@.new $@
 
 # the top's parasitics, written by the session of the same corner's timing view
-$(HANDOFF)/grebe_bf.%.spef: $(HANDOFF)/grebe_bf_%.lib
+$(HANDOFF)/grebe_bf.%.spef: $(HANDOFF_WORK)/grebe_bf_%.lib
 	cp $(HANDOFF_WORK)/grebe_bf_$*.spef $@
 
 # the views' own checks. A view that fails one takes the manifest with it, so that no
@@ -144,7 +183,9 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHE
 	  echo; \
 	  $(foreach file,$(filter %.gds %.lef %.v,$(HANDOFF_FILES)),echo "$(file): $(HANDOFF_NOTE_$(file))";) \
 	  $(foreach corner,$(HANDOFF_CORNERS),echo "grebe_bf_$(corner).lib: timing model at $(HANDOFF_CORNER_$(corner)), \
-		$(call handoff_nominal,grebe_bf_$(corner).lib,voltage) V, $(call handoff_nominal,grebe_bf_$(corner).lib,temperature) C";) \
+		$(call handoff_nominal,grebe_bf_$(corner).lib,voltage) V, $(call handoff_nominal,grebe_bf_$(corner).lib,temperature) C, \
+		$$(sed -n 's/.*: \([0-9]* of [0-9]*\) input check tables raised.*/\1/p' $(HANDOFF_ARCS)/$(corner).rpt) input check tables \
+		raised to static timing of the layout";) \
 	  for level in grebe_bf grebe_tile; do \
 	    slow=$(call handoff_cap,$$level.slow.spef); fast=$(call handoff_cap,$$level.fast.spef); \
 	    echo "$$level.slow.spef: parasitics of $$level, extracted in the SS timing view's session, $$slow pF of wire"; \
