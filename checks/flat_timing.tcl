@@ -1,22 +1,4 @@
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
-}
-
-# both levels' netlists, linked flat at the top
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design grebe_bf
-
-# parasitics of the top, and of each tile copy under its own path
-read_spef $::env(TOP_SPEF)
-foreach instance $::env(TILE_INSTANCES) {
-  read_spef -path $instance $::env(TILE_SPEF)
-}
-
-# the port budgets count from the mean arrival of the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. flow common flat_load.tcl]
 
 if {$::env(CHECK) eq "setup"} {
   set slack [sta::worst_slack -max]

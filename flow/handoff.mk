@@ -243,7 +243,7 @@ views-selftest: pin-plan-selftest lef-check-selftest power-view-selftest
 
 # figures for the integration notes: the clock as the timing views carry it, and the settling
 # window of scan_en from flat timing of both final netlists in shift mode, at SS and FF
-$(eval $(call stamp_rule,handoff-figures,flow/top/scan_enable_timing.tcl flow/common/integration_figures.py \
+$(eval $(call stamp_rule,handoff-figures,flow/top/scan_enable_timing.tcl flow/common/flat_load.tcl flow/common/integration_figures.py \
 	constraints/grebe_bf.shift.sdc))
 
 $(HANDOFF_WORK)/scan_enable_%.rpt: $(HANDOFF)/grebe_bf.v $(HANDOFF)/grebe_tile.v $(HANDOFF)/grebe_bf.%.spef \

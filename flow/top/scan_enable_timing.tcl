@@ -1,16 +1,4 @@
-foreach library $::env(LIB_FILES) {
-  read_liberty $library
-}
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design grebe_bf
-read_spef $::env(TOP_SPEF)
-foreach instance $::env(TILE_INSTANCES) {
-  read_spef -path $instance $::env(TILE_SPEF)
-}
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] .. common flat_load.tcl]
 
 # both modes hold scan_en by case analysis, so it is freed and launched at the clock edge;
 # settling before a capture edge is the period less the worst setup slack
