@@ -35,7 +35,7 @@ $(HANDOFF)/grebe_tile.v: $(HANDOFF_TILE_FINAL)/final.v
 	cp $< $@
 
 $(eval $(call stamp_rule,handoff-views,constraints/grebe_bf.func.sdc constraints/grebe_bf.shift.sdc \
-	flow/common/abstract.tcl flow/top/views.tcl flow/top/handoff_sdc.tcl))
+	flow/common/abstract.tcl flow/top/views.tcl flow/common/view_session.tcl flow/top/handoff_sdc.tcl))
 $(eval $(call stamp_rule,handoff-checks,checks/pin_plan.py checks/lef_layout.py flow/common/power_view.py \
 	signoff/grebe_bf.limits.toml))
 

@@ -7,24 +7,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set scenes $::env(CORNERS)
 
 # parasitics of the stage
-switch $::env(STAGE_PARASITICS) {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_routing {
-    estimate_parasitics -global_routing
-  }
-  extraction {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file rootname $::env(REPORT)].spef
-    write_spef $spef
-    # one read for each corner, or the fast corner keeps the slow one's values
-    foreach scene $scenes {
-      read_spef -corner $scene $spef
-    }
-  }
-}
+source [file join [file dirname [info script]] .. common stage_parasitics.tcl]
 
 set report [open $::env(REPORT) w]
 proc section {report title command} {

@@ -102,7 +102,7 @@ TILE_STAGE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/stage_report.tc
 $(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/tile/wire_rc.tcl flow/tile/pre_cts.tcl flow/tile/post_cts.tcl))
 $(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
 $(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl flow/tile/router_markers.tcl))
-$(eval $(call stamp_rule,tile-report,flow/tile/stage_report.tcl))
+$(eval $(call stamp_rule,tile-report,flow/tile/stage_report.tcl flow/common/stage_parasitics.tcl))
 
 $(TILE_BUILD)/cts/grebe_tile.odb: $(TILE_BUILD)/place/grebe_tile.def $(call stamp,tile-cts)
 	@mkdir -p $(@D)
@@ -171,7 +171,7 @@ tile-final: $(TILE_BUILD)/final/grebe_tile.def
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_VIEW_CORNERS := slow fast typical
 
-$(eval $(call stamp_rule,tile-views,$(TILE_SDC) flow/tile/views.tcl $(TILE_COMMON_DIR)/abstract.tcl))
+$(eval $(call stamp_rule,tile-views,$(TILE_SDC) flow/tile/views.tcl flow/common/view_session.tcl $(TILE_COMMON_DIR)/abstract.tcl))
 
 $(TILE_VIEWS)/grebe_tile.sdc: $(call stamp,tile-views)
 	@mkdir -p $(@D)

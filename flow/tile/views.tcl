@@ -1,16 +1,4 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(FINAL_DATABASE)
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-set corner $::env(CORNERS)
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(VIEW_LIB)].spef
-write_spef $spef
-read_spef -corner $corner $spef
+source [file join [file dirname [info script]] .. common view_session.tcl]
 
 # insertion delay, which the top balances to
 set report [open [file rootname $::env(VIEW_LIB)].rpt w]

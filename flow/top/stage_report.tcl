@@ -10,24 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # parasitics of the stage
-switch $::env(STAGE_PARASITICS) {
-  placement {
-    estimate_parasitics -placement
-  }
-  global_routing {
-    estimate_parasitics -global_routing
-  }
-  extraction {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file rootname $::env(REPORT)].spef
-    write_spef $spef
-    # one read for each corner, or the others keep the first one's values
-    foreach scene [get_scenes] {
-      read_spef -corner [get_name $scene] $spef
-    }
-  }
-}
+source [file join [file dirname [info script]] .. common stage_parasitics.tcl]
 
 set report [open $::env(REPORT) w]
 proc section { report title command } {

@@ -88,7 +88,7 @@ $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/wire_rc.tcl flow/top/p
 	flow/top/arrivals.tcl))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk))
 $(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco.mk))
-$(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/top/arrivals.tcl))
+$(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/common/stage_parasitics.tcl flow/top/arrivals.tcl))
 
 .PHONY: top-cts top-grt top-route top-eco top-final
 
