@@ -2,6 +2,8 @@
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(TOP_BUILD)/views
 HANDOFF_CHECKS := $(BUILD)/checks/views
+HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
+TILE_VIEW_ARCS := $(TILE_VIEWS)/arcs
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SPEF_CORNERS := slow fast
 HANDOFF_TOP_FINAL := $(TOP_BUILD)/final
@@ -18,7 +20,8 @@ HANDOFF_TILE_SIGNOFF ?= $(BUILD)/signoff/grebe_tile
 
 .PHONY: views
 # the slice's timing views against static timing on its routed layout, once they are written
-views: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/integration.txt
+views: $(HANDOFF)/manifest.txt $(HANDOFF_WORK)/integration.txt $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_ARCS)/$(corner).rpt)
+	@tail -qn 1 $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_ARCS)/$(corner).rpt)
 	$(MAKE) --no-print-directory top-liberty-check
 
 # layout and netlists as the final stages left them; the GDS holds the tiles already
@@ -87,15 +90,19 @@ $(HANDOFF_WORK)/grebe_bf_%.lib: $(HANDOFF_TOP_FINAL)/grebe_bf.def $(HANDOFF_WORK
 
 # The view writer forms each input's setup and hold from the paths that its own search finds,
 # and that search leaves out arcs between two outputs of one cell (the kit's full adders time
-# SN from CON). Static timing of the routed slice, in the same libraries, parasitics and
+# SN from CON). Static timing of the routed level, in the same libraries, parasitics and
 # constraints, measures each input's checks at every constrained-transition point of its
 # tables, in four sessions a corner; a table column more than 0.5 ps below it is raised to it.
-# arcs/CORNER.rpt lists what was raised.
-HANDOFF_ARCS := $(HANDOFF_WORK)/arcs
+# arcs/CORNER.rpt lists what was raised and how far the rest differ. The slice's hand-off views
+# are the raised ones. The tile's views, which the top's flow reads, are measured the same way
+# and only reported (arcs/CORNER.lib is the raised copy), as they are no hand-off view.
 HANDOFF_ARC_CHUNKS := 0 1 2 3
 HANDOFF_STA ?= sta
 HANDOFF_ARC_TIMEOUT ?= 1800
 handoff_upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYPICAL))
+# the flow's command that prints the libraries of a level's view sessions
+HANDOFF_LIBS_ORFS = $(TOP_STAGE_ORFS) FLOW_VARIANT=final TYPICAL_LIB_FILES="$(HANDOFF_TYPICAL_LIBS)"
+TILE_ARC_LIBS_ORFS = $(TILE_FINAL_ORFS)
 
 $(eval $(call stamp_rule,handoff-arcs,flow/common/view_arcs.py flow/common/view_arcs.tcl))
 
@@ -103,26 +110,42 @@ $(HANDOFF_ARCS)/%.points: $(HANDOFF_WORK)/grebe_bf_%.lib $(call stamp,handoff-ar
 	@mkdir -p $(@D)
 	$(PYTHON) flow/common/view_arcs.py points --liberty $< --out $@
 
-define handoff_arc_chunk
-$(HANDOFF_ARCS)/$(1).$(2).txt: $(HANDOFF_ARCS)/$(1).points $(HANDOFF_WORK)/grebe_bf_$(1).lib $(call stamp,handoff-arcs)
-	awk 'NR % $(words $(HANDOFF_ARC_CHUNKS)) == $(2)' $$< > $(HANDOFF_ARCS)/$(1).$(2).points
-	LIB_FILES="$$$$($$(TOP_STAGE_ORFS) FLOW_VARIANT=final TYPICAL_LIB_FILES="$$(HANDOFF_TYPICAL_LIBS)" \
-			print-$(call handoff_upper,$(1))_LIB_FILES | sed -n 's/^$(call handoff_upper,$(1))_LIB_FILES: //p')" \
-		NETLISTS=$(abspath $(HANDOFF_TOP_FINAL)/grebe_bf.v) TOP=grebe_bf SPEF=$(abspath $(HANDOFF_WORK)/grebe_bf_$(1).spef) \
-		SDC=$(abspath $(HANDOFF_WORK)/grebe_bf.sdc) POINTS=$(HANDOFF_ARCS)/$(1).$(2).points OUT=$$@.new \
+$(TILE_VIEW_ARCS)/%.points: $(TILE_VIEWS)/grebe_tile_%.lib $(call stamp,handoff-arcs)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/common/view_arcs.py points --liberty $< --out $@
+
+# one session: arcs folder, corner, chunk, written view, variable of the libraries' command,
+# netlist, top module, parasitics, constraints
+define view_arc_chunk
+$(1)/$(2).$(3).txt: $(1)/$(2).points $(4) $(call stamp,handoff-arcs)
+	awk 'NR % $(words $(HANDOFF_ARC_CHUNKS)) == $(3)' $$< > $(1)/$(2).$(3).points
+	LIB_FILES="$$$$($$($(5)) print-$(call handoff_upper,$(2))_LIB_FILES \
+			| sed -n 's/^$(call handoff_upper,$(2))_LIB_FILES: //p')" \
+		NETLISTS=$(abspath $(6)) TOP=$(7) SPEF=$(abspath $(8)) SDC=$(abspath $(9)) \
+		POINTS=$(1)/$(2).$(3).points OUT=$$@.new \
 		timeout $(HANDOFF_ARC_TIMEOUT) $(HANDOFF_STA) -no_splash -threads 1 -exit flow/common/view_arcs.tcl \
-		> $(HANDOFF_ARCS)/$(1).$(2).log 2>&1 || { rm -f $$@.new; tail -5 $(HANDOFF_ARCS)/$(1).$(2).log; exit 1; }
+		> $(1)/$(2).$(3).log 2>&1 || { rm -f $$@.new; tail -5 $(1)/$(2).$(3).log; exit 1; }
 	mv $$@.new $$@
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(eval $(call handoff_arc_chunk,$(corner),$(chunk)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(eval $(call view_arc_chunk,$(HANDOFF_ARCS),$(corner),$(chunk),$(HANDOFF_WORK)/grebe_bf_$(corner).lib,HANDOFF_LIBS_ORFS,$(HANDOFF_TOP_FINAL)/grebe_bf.v,grebe_bf,$(HANDOFF_WORK)/grebe_bf_$(corner).spef,$(HANDOFF_WORK)/grebe_bf.sdc))))
+$(foreach corner,$(TILE_VIEW_CORNERS),$(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(eval $(call view_arc_chunk,$(TILE_VIEW_ARCS),$(corner),$(chunk),$(TILE_VIEWS)/grebe_tile_$(corner).lib,TILE_ARC_LIBS_ORFS,$(HANDOFF_TILE_FINAL)/final.v,grebe_tile,$(TILE_VIEWS)/grebe_tile_$(corner).spef,$(TILE_VIEWS)/grebe_tile.sdc))))
+
+# the chunks of a corner as one file, then the raised view and its report
+view_arc_merge = { for chunk in $(HANDOFF_ARC_CHUNKS); do grep -v '^end ' $(1)/$(2).$$chunk.txt; done; \
+	  echo "end $$(cat $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(1)/$(2).$(chunk).txt) | \
+		awk '$$1 == "end" { total += $$2 } END { print total + 0 }')"; } > $(1)/$(2).txt
 
 $(HANDOFF)/grebe_bf_%.lib: $(HANDOFF_WORK)/grebe_bf_%.lib $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(HANDOFF_ARCS)/%.$(chunk).txt)
 	@mkdir -p $(@D)
-	{ for chunk in $(HANDOFF_ARC_CHUNKS); do grep -v '^end ' $(HANDOFF_ARCS)/$*.$$chunk.txt; done; \
-	  echo "end $$(cat $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(HANDOFF_ARCS)/$*.$(chunk).txt) | \
-		awk '$$1 == "end" { total += $$2 } END { print total + 0 }')"; } > $(HANDOFF_ARCS)/$*.txt
+	$(call view_arc_merge,$(HANDOFF_ARCS),$*)
 	$(PYTHON) flow/common/view_arcs.py correct --liberty $< --measured $(HANDOFF_ARCS)/$*.txt \
 		--out $@.new --report $(HANDOFF_ARCS)/$*.rpt
+	mv $@.new $@
+
+$(TILE_VIEW_ARCS)/%.rpt: $(TILE_VIEWS)/grebe_tile_%.lib $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(TILE_VIEW_ARCS)/%.$(chunk).txt)
+	$(call view_arc_merge,$(TILE_VIEW_ARCS),$*)
+	$(PYTHON) flow/common/view_arcs.py correct --liberty $< --measured $(TILE_VIEW_ARCS)/$*.txt \
+		--out $(TILE_VIEW_ARCS)/$*.lib --report $@.new
 	mv $@.new $@
 
 # the top's parasitics, written by the session of the same corner's timing view

@@ -126,6 +126,7 @@ def correct(args):
     measured = read_measured(args.measured)
     report = []
     raised = 0
+    above = below = (0.0, None)
     for table in tables:
         _, columns = axes(templates, table["template"], args.liberty)
         values = table_values(lines, table)
@@ -139,6 +140,12 @@ def correct(args):
             shift = 0.0
             if layout is not None and layout - values[0][column] > args.threshold:
                 shift = layout - values[0][column]
+            elif layout is not None:
+                place = f"{table['pin']} {table['type']} {table['edge']} at {slew:g} ps"
+                if layout - values[0][column] > above[0]:
+                    above = (layout - values[0][column], place)
+                if values[0][column] - layout > below[0]:
+                    below = (values[0][column] - layout, place)
             shifts.append(shift)
         if any(shifts):
             raised += 1
@@ -152,8 +159,11 @@ def correct(args):
     open(args.out, "w").writelines(lines)
     summary = f"{args.out}: {raised} of {len(tables)} input check tables raised to static timing of the layout " \
               f"(threshold {args.threshold:g} ps)"
+    others = [f"at the points left as written, static timing lies at most {above[0]:.2f} ps above the view"
+              + (f" ({above[1]})" if above[1] else ""),
+              f"and at most {below[0]:.2f} ps below it" + (f" ({below[1]})" if below[1] else "")]
     with open(args.report, "w") as out:
-        out.write("\n".join(report + [summary]) + "\n")
+        out.write("\n".join(report + others + [summary]) + "\n")
     print(summary)
 
 
