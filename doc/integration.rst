@@ -94,22 +94,33 @@ layout of the clean sign-off run. The tiles' registers are clocked to the
 top's mean within -3.9 to +17.4 ps at SS, as the floorplan document gives
 under Clock tree.
 
-The views' setup arc of ``out_ready`` is smaller than the routed slice
-needs. Its worst path runs through a full adder of the output FIFO's count,
-where a rising ``out_ready`` gives a falling data edge, and the view writer
-keeps the arc of another edge. Static timing of the routed slice needs the
-setup below, at an input transition of 20 ps and a clock edge at the pin.
+The view writer forms each input's setup and hold from the paths that its
+own search finds, and it leaves out paths through an arc between two outputs
+of one cell: the kit's full adders time ``SN`` from ``CON``. The worst path
+from ``out_ready`` takes such an arc in the output FIFO's count, so the
+written view gave its setup 4.0 to 12.9 ps too small. ``make views``
+therefore times every input of the routed slice at each input-transition
+point of its tables, with the same libraries, parasitics and constraints as
+the view, and raises any table column that lies more than 0.5 ps below static
+timing, in every row; no value is lowered. In ``make views`` of the clean
+sign-off run at revision bf792af (the run record Release 1.0 runs), that
+raised the two setup tables of ``out_ready`` at each corner and nothing
+else:
 
 ========  ==========  ==========  ==========
-Edge      View, SS    Layout, SS  Shortfall
+Edge      SS          TT          FF
 ========  ==========  ==========  ==========
-rise      17.65 ps    30.60 ps    12.95 ps
-fall      19.88 ps    24.08 ps    4.20 ps
+rise      +12.95 ps   +8.14 ps    +4.79 ps
+fall      +4.20 ps    +5.67 ps    +4.05 ps
 ========  ==========  ==========  ==========
 
-At TT the view is short by 8.1 ps and at FF by 4.8 ps. The hub's register
-that drives ``out_ready`` must therefore be timed with 13 ps more setup than
-the view gives at SS.
+Every other point of every input's tables agreed with static timing within
+0.65 ps, the view being the larger at the worst point. The manifest gives the
+number of raised tables for each corner, and
+``build/grebe_bf/views/arcs/CORNER.rpt`` lists them. The delivered views
+already carry the raised values. The tile's views, which the top's flow and
+the slice's views rest on, were measured the same way: no table fell short,
+and every point agreed within 0.15 ps.
 
 Reset
 -----
@@ -314,9 +325,10 @@ equivalence           Compared in function mode with the scan data held at 0. Th
                       `Scan`_ gives them from a run of its own.
 Liberty views         ``make views`` compares each view's setup, hold and
                       clock-to-output arcs for one port of each class with
-                      static timing of the routed slice at SS, TT and FF. All
-                      agree within 1% or 0.5 ps except the setup arcs of
-                      ``out_ready``, which the views give 4.0 to 12.9 ps too
-                      small (below). The arcs carry no derate, so the chip's
-                      own derate must apply to them.
+                      static timing of the routed slice at SS, TT and FF, at an
+                      input transition of 30 ps, between two table points. All
+                      108 agree within 1% or 0.5 ps. The input tables are raised
+                      to static timing where the writer fell short (`Clock`_).
+                      The arcs carry no derate, so the chip's own derate must
+                      apply to them.
 ====================  ============================================================

@@ -31,5 +31,7 @@ b10    grebe_bf    final, sign-off       +86.9   0        +8.6   0         0    
 b11    grebe_bf    ECO, final            +74.2   0        +7.9   0         0       4,642     slew repaired with scan_en free, 13 nets
 c1     both        clean make signoff    .       .        .      .         .       .         sram-lead, levels failed (clean-signoff)
 c2     both        clean make signoff    +86.9   0        +8.6   0         0       4,642     SIGNOFF PASS at both levels (clean-signoff)
-c3     both        release bars          +86.9   0        +8.6   0         0       4,642     SIGNOFF PASS at both levels (release-1.0)
+c3     both        release bars          +86.9   0        +8.6   0         0       4,642     SIGNOFF PASS at both levels, views fail
+c4     both        clean make signoff    +86.9   0        +8.6   0         0       4,642     bf792af, identical DEFs, SIGNOFF PASS
+c5     both        views, release bars   +86.9   0        +8.6   0         0       4,642     views pass, release 1.0 (release-1.0)
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

@@ -9,22 +9,24 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: signed off at both levels, release 1.0 not complete.** At revision
-5285b09, `make signoff` ran in one piece on a fresh clone and gave SIGNOFF
-PASS for the tile (`signoff/grebe_tile.toml`) and for the top
-(`signoff/grebe_bf.toml`), with every own check passing, and continuous
-integration passed on another fresh clone. The release bars then passed at
-both levels in the same clone (SIGNOFF PASS grebe_tile, 28 passed, and
-SIGNOFF PASS grebe_bf, 30 passed, in the run record Release 1.0 runs). `make views` built every hand-off view and its
-manifest, but its last check, the slice's timing views against static timing
-of the routed slice, fails on the setup arc of `out_ready` (see Open items),
-so the slice is not called released. The RTL is frozen at revision f087a0c.
+**Status: release 1.0, at revision bf792af.** A fresh clone of that revision
+ran `make signoff` in one piece (SIGNOFF PASS for the tile,
+`signoff/grebe_tile.toml`, and for the top, `signoff/grebe_bf.toml`, with
+every own check passing), then `make views`, which built every hand-off view
+with its manifest and passed the views' own checks, and `make release`, which
+passed the release bars at both levels (SIGNOFF PASS grebe_tile: 28 passed;
+SIGNOFF PASS grebe_bf: 30 passed). Continuous integration passed on another
+fresh clone. The run record Release 1.0 runs gives the verdict lines, the
+manifest's checksums and what each step took. No limit stands open:
+`signoff/pending` holds no row. The RTL is frozen at revision f087a0c. The
+chip team's reference is the integration notes (`doc/integration.rst`).
 
 ## Targets and results
 
-Every figure comes from the clean run at 5285b09, recorded in
-`runs/signoff.csv` and described in the run record Clean sign-off from a fresh
-clone, unless the run column names a release or views step. The sign-off
+Every figure comes from the clean `make signoff` at bf792af, whose
+`--record` runs left `runs/signoff.csv` as the clean run at 5285b09 wrote it
+(the run records Release 1.0 runs and Clean sign-off from a fresh clone),
+unless the run column names a release or views step. The sign-off
 command's check that made a figure is named in the run column.
 
 | Target | Limit | Tile | Top | Run |
@@ -45,7 +47,7 @@ command's check that made a figure is named in the run column.
 | DRC, router markers | none beyond a stock block's | 0 | 0 | drc, routing |
 | scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
 | bit-slice report | every lane register in its band | pass, 2,816 registers | pass, `u_tile0` to `u_tile7` | `make tile-bitslice-final`, `make top-bitslice` |
-| timing views against the routed layout | within 1% or 0.5 ps | pass, 84 arcs | 6 setup arcs of `out_ready` off by 4.0 to 12.9 ps | `make tile-liberty-check`, `make views` |
+| timing views against the routed layout | within 1% or 0.5 ps | pass, 84 arcs | pass, 108 arcs, `out_ready`'s setup tables raised by 4.04 to 12.95 ps to static timing | `make tile-liberty-check`, `make views` |
 | line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
 | bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
@@ -78,7 +80,7 @@ paths, the SRAM power and the drop are estimates.
 
 The project needs the machine's tools: the synthesis, place-and-route,
 simulation and equivalence tools named in `tools/README.rst`,
-OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Verilator, KLayout,
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, OpenSTA (`sta`), Verilator, KLayout,
 Python 3 with pytest, and the `signoff` command, which is the project's
 sign-off.
 
@@ -104,13 +106,16 @@ which may be a link to a cache folder.
 
 ## Open items
 
-- The slice's timing views give `out_ready` a setup arc 4.0 to 12.9 ps
-  smaller than static timing of the routed slice needs at SS, TT and FF. The
-  worst path runs through a full adder of the output FIFO's count, where a
-  rising `out_ready` gives a falling data edge, and the view writer keeps a
-  smaller arc for that edge. `make views` therefore ends with a failing
-  check, and the slice is not released. The integration notes give the chip
-  team the layout's figure.
+- The view writer leaves out paths through an arc between two outputs of
+  one cell (the kit's full adders time `SN` from `CON`), which made the
+  written setup of `out_ready` 4.0 to 12.9 ps too small. `make views` raises
+  such tables to static timing of the routed slice; only `out_ready`'s two
+  setup tables a corner needed it. The correction rests on the open static
+  timer that the views' check also uses, and the check samples between table
+  points so that it does not read the raised values back.
+- The sign-off command's lock check did not apply in the clean sign-off run
+  at bf792af, whose clone had no locked limits beside it; the release runs
+  compared the lock and passed it.
 - Six mutants survive, each with the reason no legal input shows it (the
   verification document, under Surviving mutants).
 - The SRAM's timing and power views are estimates: a typical-only Liberty
