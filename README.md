@@ -9,7 +9,7 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: release 1.0, at revision bf792af.** A fresh clone of that revision
+**Status: release 1.0, at revision bf792af (tag `release-1.0`).** A fresh clone of that revision
 ran `make signoff` in one piece (SIGNOFF PASS for the tile,
 `signoff/grebe_tile.toml`, and for the top, `signoff/grebe_bf.toml`, with
 every own check passing), then `make views`, which built every hand-off view
