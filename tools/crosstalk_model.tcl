@@ -1,0 +1,19 @@
+# the place-and-route tool's coupling model, for the crosstalk check (flow/common/crosstalk.tcl)
+#
+# crosstalk_terms_on: the timer adds what switching neighbours do to each net, from the routed
+# wires and the timing windows of the nets around it: late edges come later, early edges sooner.
+# Every other factor of the model stays at the plain tables (share 1, early 1, no stacked inputs,
+# port delays as given, no fitted terms), so the difference to crosstalk_terms_off is the
+# coupling alone.
+proc crosstalk_terms_on {} {
+  set_signoff_aim -share 1 -early 1 -stacks 0 -ports 0 -coupling 2
+  set_signoff_parts -fitted_terms 0
+}
+
+proc crosstalk_terms_off {} {
+  set_signoff_aim -off
+  set_signoff_parts -reset
+}
+
+# a name for the model in the report
+set ::crosstalk_model_name "coupling model of the place-and-route tool (coupling 2, other factors at the tables)"
