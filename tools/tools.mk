@@ -6,3 +6,6 @@ EQUIV_EXE ?= eqcheck
 
 # the place-and-route tool's own settings for the top, sourced by its floorplan hook
 PNR_HOOK ?= $(abspath tools/pnr_hook.tcl)
+
+# coupling model of the crosstalk check and of the repair rounds on routed layouts
+export CROSSTALK_MODEL ?= $(abspath tools/crosstalk_model.tcl)
