@@ -7,6 +7,7 @@ source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
+source $::env(CROSSTALK_MODEL)
 
 proc extract {spef} {
   define_process_corner -ext_model_index 0 X
@@ -39,9 +40,13 @@ proc snapshot {block} {
 
 extract [file rootname $::env(ECO_DATABASE)]_before.spef
 lassign [slack_line $report "routed, extracted"] setup hold
+crosstalk_terms_on
+lassign [slack_line $report "routed, extracted, with coupling"] coupled_setup coupled_hold
+crosstalk_terms_off
 set setup_aim $::env(SETUP_SLACK_MARGIN)
 set hold_aim $::env(HOLD_SLACK_MARGIN)
-if {$setup >= $setup_aim && $hold >= $hold_aim} {
+set coupled_setup_aim $::env(COUPLED_SETUP_MARGIN)
+if {$coupled_setup >= $coupled_setup_aim && $hold >= $hold_aim} {
   puts $report "no repair needed"
   close $report
   write_db $::env(ECO_DATABASE)
@@ -55,9 +60,14 @@ global_route -start_incremental
 if {$hold < $hold_aim} {
   repair_timing -hold -hold_margin $hold_aim -setup_margin $setup_aim -verbose
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_aim} {
-  repair_timing -setup -setup_margin $setup_aim -repair_tns 100 -verbose
+
+# setup is repaired with the coupling terms, which slow the long nets of weak drivers; the margin
+# covers the new wires, which are only estimated until they are routed
+crosstalk_terms_on
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $coupled_setup_aim} {
+  repair_timing -setup -setup_margin $coupled_setup_aim -repair_tns 100 -verbose
 }
+crosstalk_terms_off
 detailed_placement
 
 # nets whose pins were added, resized or moved lose their wires and are routed again
@@ -94,4 +104,7 @@ write_db $::env(ECO_DATABASE)
 
 extract [file rootname $::env(ECO_DATABASE)]_after.spef
 slack_line $report "after the round, extracted"
+crosstalk_terms_on
+slack_line $report "after the round, extracted, with coupling"
+crosstalk_terms_off
 close $report

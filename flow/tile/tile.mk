@@ -101,7 +101,8 @@ TILE_STAGE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/stage_report.tc
 
 $(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/tile/wire_rc.tcl flow/tile/pre_cts.tcl flow/tile/post_cts.tcl))
 $(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
-$(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl flow/tile/router_markers.tcl))
+include flow/tile/eco.mk
+$(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl flow/tile/eco.mk flow/tile/router_markers.tcl tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,tile-report,flow/tile/stage_report.tcl flow/common/stage_parasitics.tcl))
 
 $(TILE_BUILD)/cts/grebe_tile.odb: $(TILE_BUILD)/place/grebe_tile.def $(call stamp,tile-cts)
