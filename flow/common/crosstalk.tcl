@@ -166,6 +166,20 @@ dict for {name values} [dict get $plain stage] {
 }
 set changes [lsort -real -decreasing -index 1 $changes]
 
+# every endpoint and stage, for a closer look
+set table [open [file rootname $::env(CROSSTALK_REPORT)]_endpoints.csv w]
+puts $table "endpoint,loss,without,with"
+foreach entry $losses {
+  puts $table [join $entry ,]
+}
+close $table
+set table [open [file rootname $::env(CROSSTALK_REPORT)]_stages.csv w]
+puts $table "net,change,without,with"
+foreach entry $changes {
+  puts $table [join $entry ,]
+}
+close $table
+
 set report [open $::env(CROSSTALK_REPORT) w]
 puts $report "crosstalk check, $check at corner $corner"
 puts $report "model: $::crosstalk_model_name"
