@@ -1,4 +1,4 @@
-# the place-and-route tool's coupling model, for the crosstalk check (flow/common/crosstalk.tcl)
+# the place-and-route tool's coupling model, for the crosstalk check and the repair rounds
 #
 # crosstalk_terms_on: the timer adds what switching neighbours do to each net, from the routed
 # wires and the timing windows of the nets around it: late edges come later, early edges sooner.
@@ -10,9 +10,10 @@ proc crosstalk_terms_on {} {
   set_signoff_parts -fitted_terms 0
 }
 
+# the fitted terms stay off, which has no effect without the aim; a reset of the parts would
+# also end the database's own settings (the noise cures)
 proc crosstalk_terms_off {} {
   set_signoff_aim -off
-  set_signoff_parts -reset
 }
 
 # a name for the model in the report
