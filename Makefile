@@ -34,6 +34,7 @@ include flow/top/added_cells.mk
 -include checks/bitslice.mk
 -include checks/sram_lead.mk
 -include checks/liberty.mk
+-include checks/crosstalk.mk
 -include tools/checks.mk
 -include flow/handoff.mk
 
@@ -83,9 +84,9 @@ ci:
 # two sign-off runs never overlap.
 SIGNOFF_TILE_FLOW := tile-final tile-views
 SIGNOFF_TILE_CHECKS := signoff-tile tile-liberty-check check-floorplan-tile-final tile-bitslice \
-	tile-bitslice-final scan-shift-tile fourstate
+	tile-bitslice-final scan-shift-tile fourstate crosstalk-tile
 SIGNOFF_TOP_CHECKS := check-floorplan-top check-floorplan-top-final top-bitslice sram-lead \
-	sram-clock scan-shift-top flat-timing
+	sram-clock scan-shift-top flat-timing crosstalk-top
 SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 

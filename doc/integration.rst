@@ -318,6 +318,15 @@ power                 The activity comes from a simulation without cell delays,
 tiles in timing       Sign-off timed the tiles by their Liberty views. A flat
                       check with each tile's parasitics gave +25.7 ps of setup at
                       SS and +4.8 ps of hold at FF.
+crosstalk             Sign-off timing has no coupling terms. The project's own
+                      check timed the final layouts of release 1.0 with the
+                      router's coupling terms, setup at SS and hold at FF. Setup
+                      fails with coupling, at -47.06 ps in the tile and
+                      -236.47 ps at the top (+25.70 and +74.17 ps without), on
+                      115 and 586 endpoints, mostly the top's write bus and the
+                      tile's lane registers. Hold passes at +4.33 and +1.80 ps
+                      (+10.66 and +7.90 ps without). Coupling inside the tiles
+                      was timed in the tile's run only.
 equivalence           Compared in function mode with the scan data held at 0. The
                       shift path was simulated on all 32 chains by the project's
                       scan shift check.

@@ -34,4 +34,5 @@ c2     both        clean make signoff    +86.9   0        +8.6   0         0    
 c3     both        release bars          +86.9   0        +8.6   0         0       4,642     SIGNOFF PASS at both levels, views fail
 c4     both        clean make signoff    +86.9   0        +8.6   0         0       4,642     bf792af, identical DEFs, SIGNOFF PASS
 c5     both        views, release bars   +86.9   0        +8.6   0         0       4,642     views pass, release 1.0 (release-1.0)
+x1     both        crosstalk check       -236.5  .        +1.8   .         .       .         release 1.0 with coupling, tile -47.1, +4.3
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

@@ -1,15 +1,6 @@
-# Crosstalk check: times a routed layout at one corner on its extracted wires, once on the
-# tables alone and once with the coupling terms of CROSSTALK_MODEL, and fails when the slack with
-# coupling is negative.
-#
-# CROSSTALK_DB      routed database
-# CROSSTALK_SDC     function-mode constraints
-# CROSSTALK_SPEF    extracted parasitics of the layout
-# CROSSTALK_CHECK   setup (late edges) or hold (early edges)
-# CROSSTALK_MODEL   script that defines crosstalk_terms_on and crosstalk_terms_off
-# CROSSTALK_REPORT  report to write; its last line is the verdict
-# CROSSTALK_LOSS    loss of slack (ps) above which an endpoint is counted (5)
-# CROSSTALK_LIMIT   least slack with coupling that passes (0)
+# crosstalk check of a routed layout at one corner: setup (late edges) or hold (early edges) on
+# its extracted wires, without and with the coupling terms of CROSSTALK_MODEL; fails on a
+# negative slack with coupling
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CROSSTALK_DB)
@@ -22,6 +13,16 @@ if {[llength [get_scenes]] != 1} {
 set corner [get_name [lindex [get_scenes] 0]]
 read_spef $::env(CROSSTALK_SPEF)
 source $::env(CROSSTALK_MODEL)
+
+# a SPEF of another layout or a cut one leaves nets on estimated or no wires
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "crosstalk check: no count of unannotated drivers in: $annotation"
+}
+set nets [llength [get_nets *]]
+if {$unannotated > 0.01 * $nets} {
+  error "crosstalk check: $unannotated of $nets nets have no parasitics in $::env(CROSSTALK_SPEF)"
+}
 
 set check $::env(CROSSTALK_CHECK)
 switch $check {
@@ -61,9 +62,9 @@ foreach net [get_nets *] {
 }
 
 # arrival at each stage's loads (the latest for setup, the earliest for hold) and at its critical
-# input, and slack at each endpoint, in the current timing. The critical input is chosen once, in
-# the timing without coupling: among the inputs that arrive before the load, the latest for setup
-# and the earliest for hold (an input that arrives after the load does not set its arrival).
+# input, and slack at each endpoint. The critical input is taken in each timing anew: among the
+# inputs that arrive before the load, the latest for setup and the earliest for hold, since an
+# input that arrives after the load does not set its arrival.
 # a register's clock pin counts by the rising edge that launches its data; arrival_max of the pin
 # would give the falling edge, half a period later
 proc arrival {pin side} {
@@ -87,25 +88,19 @@ proc extreme {side pins} {
 }
 
 proc snapshot {side} {
-  global stages endpoints critical
+  global stages endpoints
   set result {}
   foreach stage $stages {
     lassign $stage name driver inputs loads
     set out [lindex [extreme $side $loads] 0]
-    if {![info exists critical($name)]} {
-      set critical($name) ""
-      if {$out ne ""} {
-        set causal {}
-        foreach pin $inputs {
-          set value [arrival $pin $side]
-          if {[number $value] && $value <= $out} { lappend causal $pin }
-        }
-        set critical($name) [lindex [extreme $side $causal] 1]
-      }
-    }
     set in ""
-    if {$critical($name) ne ""} {
-      set in [arrival $critical($name) $side]
+    if {$out ne ""} {
+      set causal {}
+      foreach pin $inputs {
+        set value [arrival $pin $side]
+        if {[number $value] && $value <= $out} { lappend causal $pin }
+      }
+      set in [lindex [extreme $side $causal] 0]
     }
     dict set result stage $name [list $in $out]
   }
