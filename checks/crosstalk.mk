@@ -15,7 +15,6 @@ CROSSTALK_TOP_STAMP ?= crosstalk-top
 CROSSTALK_CORNERS ?= slow fast
 CROSSTALK_THREADS ?= 2
 CROSSTALK_SCRIPT := flow/common/crosstalk.tcl
-CROSSTALK_MODEL := tools/crosstalk_model.tcl
 
 # the top is timed with the tile's views, so they count among its inputs
 CROSSTALK_TILE_INPUTS = $(CROSSTALK_TILE_DB) $(CROSSTALK_TILE_SPEF) $(CROSSTALK_TILE_SDC)
