@@ -7,5 +7,9 @@ EQUIV_EXE ?= eqcheck
 # the place-and-route tool's own settings for the top, sourced by its floorplan hook
 PNR_HOOK ?= $(abspath tools/pnr_hook.tcl)
 
+# the place-and-route tool's reservation of the kit's delay cells for hold repair, sourced by
+# every repair step of the top after the clock tree
+PNR_HOLD_HOOK ?= $(abspath tools/hold_cells.tcl)
+
 # coupling model of the crosstalk check and of the repair rounds on routed layouts
 export CROSSTALK_MODEL ?= $(abspath tools/crosstalk_model.tcl)
