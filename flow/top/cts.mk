@@ -8,7 +8,7 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # SRAM clock pins, and tile clock pins off the mean, are hung on the register tree after it is built
-export SRAM_CLOCK_LEAD = 80
+export SRAM_CLOCK_LEAD = 110
 export TILE_CLOCK_TOLERANCE = 15
 export CLOCK_TAP_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_TAP_ERROR = 20

@@ -6,6 +6,9 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+if { [info exists ::env(PNR_HOLD_HOOK)] && $::env(PNR_HOLD_HOOK) ne "" } {
+  source $::env(PNR_HOLD_HOOK)
+}
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
 

@@ -232,7 +232,14 @@ foreach entry $::hung {
 # arrivals before repair
 report_arrivals "after the tree, before repair" $::env(CTS_REPORT) w
 
+# scan segments in the order of the tree
+source $::env(TOP_FLOW)/scan_order.tcl
+estimate_parasitics -placement
+
 # repair at both corners on the propagated clock
+if { [info exists ::env(PNR_HOLD_HOOK)] && $::env(PNR_HOLD_HOOK) ne "" } {
+  source $::env(PNR_HOLD_HOOK)
+}
 set hold_before [llength [get_cells -quiet hold*]]
 repair_timing_helper
 detailed_placement

@@ -2,5 +2,8 @@
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# the repair after global routing takes the delay cells for hold as the clock-tree stage does
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+
 # final report: the platform gives M8 and M9 no resistance, which stops the drop analysis
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl

@@ -81,12 +81,19 @@ $(TOP_PICTURE): $(TOP_BUILD)/place/grebe_bf.def $(call stamp,top-place-report)
 # later stages: each saves its database under build/grebe_bf/STAGE and reports on it
 TILE_INSERTION = $(foreach corner,slow fast typical,$(corner) \
 	$(shell sed -n 's/.*mean clock arrival at the registers \([0-9.]*\) ps.*/\1/p' $(TILE_VIEWS)/grebe_tile_$(corner).rpt))
+
+# from the clock tree on, hold repair may take the kit's delay cells (HB1xp67 to HB4xp67, RVT). The
+# platform bars them with every other *xp* cell, so the others are barred here by name.
+TOP_XP_CELLS := $(filter-out HB% FILLER%,$(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_R$$/\1/p' \
+	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef))
+TOP_STAGE_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) HB*_ASAP7_75t_L HB*_ASAP7_75t_SL SDF* ICG*
 TOP_STAGE_ORFS = $(TOP_ORFS) TILE_INSERTION="$(TILE_INSERTION)" \
-	TILE_TYPICAL_LIB=$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib)
+	TILE_TYPICAL_LIB=$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib) \
+	DONT_USE_CELLS='$(TOP_STAGE_DONT_USE)' PNR_HOLD_HOOK=$(PNR_HOLD_HOOK)
 
 $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
-	flow/top/arrivals.tcl))
-$(eval $(call stamp_rule,top-route,flow/top/route.mk))
+	flow/top/arrivals.tcl flow/top/scan_order.tcl $(PNR_HOLD_HOOK)))
+$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl))
 $(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco.mk))
 $(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/common/stage_parasitics.tcl flow/top/arrivals.tcl))
 
