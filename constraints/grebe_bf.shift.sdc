@@ -21,6 +21,7 @@ set_case_analysis 1 [get_ports scan_en]
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
+set_max_transition 80 [all_outputs]
 
 # port budgets against the mean clock arrival at the registers
 set outside [at_mean_arrival clk]

@@ -35,7 +35,10 @@ Top ports
 ---------
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
-10 fF.
+10 fF. The outputs' transition is held to 80 ps in both modes. The chip's
+wires from the pins start on a sharp edge, and inside the slice a delay cell
+that fixes an output's hold can no longer drive the long wire to the pin, where
+switching neighbours cost a slow edge up to 55 ps of setup under coupling.
 
 =========================================  =======================  =================
 Ports                                      func (min, max)          shift (max)

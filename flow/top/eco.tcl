@@ -11,6 +11,7 @@ if { [info exists ::env(PNR_HOLD_HOOK)] && $::env(PNR_HOLD_HOOK) ne "" } {
 }
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
+source $::env(CROSSTALK_MODEL)
 
 proc extract_all { spef } {
   define_process_corner -ext_model_index 0 X
@@ -66,6 +67,9 @@ proc placement_state { block } {
 
 extract_all [file rootname $::env(ECO_DATABASE)]_before.spef
 lassign [slack_line $report "routed, extracted"] setup hold
+crosstalk_terms_on
+lassign [slack_line $report "routed, extracted, with coupling"] coupled_setup coupled_hold
+crosstalk_terms_off
 set over_limits [limit_line $report "routed, extracted"]
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -75,7 +79,7 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 # Slew and capacitance come last: setup repair resizes drivers after the router's last design
 # repair (on the scan-enable leaves it left one-finger inverters on 12 loads), so the limits are
 # repaired once more on the extracted wires and nothing resizes after that.
-if { $setup >= $setup_margin && $hold >= 0 && $over_limits == 0 } {
+if { $setup >= $setup_margin && $coupled_setup >= 0 && $hold >= 0 && $over_limits == 0 } {
   puts $report "no repair needed"
 } else {
   remove_fillers
@@ -88,6 +92,13 @@ if { $setup >= $setup_margin && $hold >= 0 && $over_limits == 0 } {
   if { $setup < $setup_margin } {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   }
+
+  # what the coupling terms still break after the hold buffers is repaired with them
+  crosstalk_terms_on
+  if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 } {
+    repair_timing -setup -setup_margin $::env(ECO_COUPLED_SETUP_MARGIN) -repair_tns 100 -verbose
+  }
+  crosstalk_terms_off
   with_scan_enable_free {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   }
@@ -126,5 +137,8 @@ write_db $::env(ECO_DATABASE)
 
 extract_all [file rootname $::env(ECO_DATABASE)]_after.spef
 slack_line $report "after the round, extracted"
+crosstalk_terms_on
+slack_line $report "after the round, extracted, with coupling"
+crosstalk_terms_off
 limit_line $report "after the round, extracted"
 close $report

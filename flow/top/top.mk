@@ -93,8 +93,9 @@ TOP_STAGE_ORFS = $(TOP_ORFS) TILE_INSERTION="$(TILE_INSERTION)" \
 
 $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
 	flow/top/arrivals.tcl flow/top/scan_order.tcl $(PNR_HOLD_HOOK)))
-$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl))
-$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco.mk))
+$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/top/grt_repair.tcl \
+	tools/crosstalk_model.tcl))
+$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco.mk tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/common/stage_parasitics.tcl flow/top/arrivals.tcl))
 
 .PHONY: top-cts top-grt top-route top-eco top-final
