@@ -115,6 +115,7 @@ def main():
         ("clock", f"{clock:.3f}", "clock buffers and gates"),
         ("total", f"{total:.3f}", f"sign-off total {figures['power_mw']:.3f} mW"),
     ]
+    budget = total - sram_liberty
     width = [max(len(row[column]) for row in table + [("Group", "mW", "Source")]) for column in range(3)]
     rule = "  ".join("=" * size for size in width)
     lines = [
@@ -135,6 +136,10 @@ def main():
     lines += [
         rule,
         "",
+        f"For the chip's power budget: {budget:.3f} mW, an estimate. This is the total with every SRAM",
+        f"at the {sram_mw} mW estimate alone, since the sign-off total counts each SRAM twice, once by",
+        "the estimate and once by its Liberty tables.",
+        "",
         "The SRAM and cell rows are the sums of the power tool's instance table (instances.tsv) by",
         "master. The clock row is the clock group of the run's report, and it is taken off the cells,",
         "so the top's own logic is the sequential and combinational groups. The sum of the groups",
@@ -143,7 +148,8 @@ def main():
     with open(args.out, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print(f"power view: tiles {tile_group:.3f}, SRAMs {sram_assumed:.3f} assumed and {sram_liberty:.3f} Liberty, "
-          f"top's logic {logic:.3f}, clock {clock:.3f}, total {total:.3f} mW against {figures['power_mw']:.3f} mW")
+          f"top's logic {logic:.3f}, clock {clock:.3f}, total {total:.3f} mW against {figures['power_mw']:.3f} mW, "
+          f"{budget:.3f} mW with the SRAMs at the estimate alone")
     print(f"PASS: power view {args.out}, groups within {TOLERANCE_MW} mW of the sign-off total")
     return 0
 
