@@ -4,7 +4,7 @@ foreach lib $::env(LIB_FILES) {
 }
 read_sdc $::env(SDC)
 write_def $::env(PLACED_DEF)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set report [open $::env(REPORT) w]
@@ -62,6 +62,12 @@ if { [catch { global_route -allow_congestion -congestion_report_file $::env(CONG
   puts $report "global route      $crowded gcells overflow"
 } else {
   puts $report "global route      no overflow"
+}
+
+# repeaters on the buses
+source [file join [file dirname [info script]] bus_figures.tcl]
+foreach line [bus_figures] {
+  puts $report "bus $line"
 }
 close $report
 

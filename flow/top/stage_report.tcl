@@ -60,6 +60,8 @@ foreach inst [$block getInsts] {
 }
 lappend summary [format "utilization %.1f%%, %d cells, SLVT %.1f%%, %d hold buffers" \
   [expr { 100.0 * $used / $core_area }] $cells [expr { 100.0 * $slvt / $cells }] $hold]
+source [file join [file dirname [info script]] bus_figures.tcl]
+set summary [concat $summary [bus_figures]]
 close $report
 
 # clock arrivals

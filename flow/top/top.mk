@@ -53,19 +53,23 @@ $(TOP_RESULTS)/2_floorplan.odb: $(call stamp,top-floorplan)
 
 # timing repair after detailed placement, so that the slack read here is not set by
 # gates left at their synthesis sizes
-$(eval $(call stamp_rule,top-place,flow/top/first_place.tcl flow/top/scan_stitch.tcl flow/top/scan_enable.tcl))
+$(eval $(call stamp_rule,top-place,flow/top/first_place.tcl flow/top/scan_stitch.tcl flow/top/scan_enable.tcl \
+	flow/top/wire_rc.tcl))
 
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top-place)
 	$(TOP_ORFS) place place_repair_timing
 
-$(eval $(call stamp_rule,top-place-report,flow/top/report.tcl flow/top/check_floorplan.py flow/top/picture.tcl))
+$(eval $(call stamp_rule,top-place-report,flow/top/report.tcl flow/top/bus_figures.tcl flow/top/check_floorplan.py \
+	flow/top/picture.tcl))
 
 $(TOP_BUILD)/place/grebe_bf.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb $(call stamp,top-place-report)
 	@mkdir -p $(@D)
 	PLACED_DB=$< PLACED_DEF=$@ REPORT=$(TOP_BUILD)/place/report.txt PATHS=$(TOP_BUILD)/place/paths.txt CONGESTION=$(TOP_BUILD)/place/congestion.rpt \
 		LIB_FILES="$$($(TOP_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
 		SDC=$(TOP_RESULTS)/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		$(PNR_EXE) -threads 6 -no_init -exit flow/top/report.tcl
+		LAYER_PARASITICS_FILE=$(CURDIR)/flow/top/wire_rc.tcl PNR_HOOK=$(PNR_HOOK) \
+		RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+		$(PNR_EXE) -threads $(TOP_CORES) -no_init -exit flow/top/report.tcl
 	$(PYTHON) flow/top/check_floorplan.py $@ --tile-size $$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\).*/\1 \2/p' $(TILE_LEF)) \
 		--sram-size 33.25 46.8 || { rm -f $@; exit 1; }
 	cat $(TOP_BUILD)/place/report.txt
@@ -92,11 +96,12 @@ TOP_STAGE_ORFS = $(TOP_ORFS) TILE_INSERTION="$(TILE_INSERTION)" \
 	DONT_USE_CELLS='$(TOP_STAGE_DONT_USE)' PNR_HOLD_HOOK=$(PNR_HOLD_HOOK)
 
 $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
-	flow/top/arrivals.tcl flow/top/scan_order.tcl $(PNR_HOLD_HOOK)))
+	flow/top/arrivals.tcl flow/top/scan_order.tcl flow/top/bus_figures.tcl $(PNR_HOLD_HOOK)))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/top/grt_repair.tcl \
 	tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco.mk tools/crosstalk_model.tcl))
-$(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/common/stage_parasitics.tcl flow/top/arrivals.tcl))
+$(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/top/bus_figures.tcl flow/common/stage_parasitics.tcl \
+	flow/top/arrivals.tcl))
 
 .PHONY: top-cts top-grt top-route top-eco top-final
 
@@ -175,3 +180,17 @@ $(TOP_ROUTED_PICTURE): $(TOP_BUILD)/final/grebe_bf.def $(call stamp,top-place-re
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 kB"; rm -f $@; exit 1; }
 
 top-final: $(TOP_BUILD)/final/grebe_bf.def $(TOP_ROUTED_PICTURE)
+
+# the flow's wire estimates against the extracted wires of a final layout, on a sample of long nets
+ESTIMATE_DATABASE ?= $(TOP_BUILD)/final/grebe_bf.odb
+ESTIMATE_SPEF ?= $(TOP_BUILD)/final/grebe_bf.spef
+.PHONY: top-estimates
+
+top-estimates:
+	@test -f $(ESTIMATE_DATABASE) || { echo "FAIL no final database at $(ESTIMATE_DATABASE)"; exit 1; }
+	@mkdir -p $(TOP_BUILD)/estimates
+	ESTIMATE_DATABASE=$(abspath $(ESTIMATE_DATABASE)) ESTIMATE_SPEF=$(abspath $(ESTIMATE_SPEF)) \
+		REPORT=$(abspath $(TOP_BUILD)/estimates/estimates.rpt) $(TOP_STAGE_ORFS) CORNERS=slow \
+		run RUN_SCRIPT=$(CURDIR)/flow/top/estimate_check.tcl > $(TOP_BUILD)/estimates/estimates.log 2>&1 \
+		|| { tail -20 $(TOP_BUILD)/estimates/estimates.log; exit 1; }
+	@sed -n '/== median/,$$p' $(TOP_BUILD)/estimates/estimates.rpt
