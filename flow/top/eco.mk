@@ -4,3 +4,5 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 # setup margin with the coupling terms, for the repair that follows the round's own
 export ECO_COUPLED_SETUP_MARGIN = 10
+# hold margin with the coupling terms, where neighbours hasten an early edge past the tables' margin
+export ECO_COUPLED_HOLD_MARGIN = 3

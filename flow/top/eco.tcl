@@ -79,7 +79,7 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 # Slew and capacitance come last: setup repair resizes drivers after the router's last design
 # repair (on the scan-enable leaves it left one-finger inverters on 12 loads), so the limits are
 # repaired once more on the extracted wires and nothing resizes after that.
-if { $setup >= $setup_margin && $coupled_setup >= 0 && $hold >= 0 && $over_limits == 0 } {
+if { $setup >= $setup_margin && $coupled_setup >= 0 && $hold >= 0 && $coupled_hold >= 0 && $over_limits == 0 } {
   puts $report "no repair needed"
 } else {
   remove_fillers
@@ -93,8 +93,12 @@ if { $setup >= $setup_margin && $coupled_setup >= 0 && $hold >= 0 && $over_limit
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
   }
 
-  # what the coupling terms still break after the hold buffers is repaired with them
+  # what the coupling terms still break after the hold buffers is repaired with them: hold where
+  # neighbours hasten an early edge past the margin, then setup
   crosstalk_terms_on
+  if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0 } {
+    repair_timing -hold -hold_margin $::env(ECO_COUPLED_HOLD_MARGIN) -setup_margin 0 -verbose
+  }
   if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0 } {
     repair_timing -setup -setup_margin $::env(ECO_COUPLED_SETUP_MARGIN) -repair_tns 100 -verbose
   }
