@@ -12,18 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set_timing_derate -net_delay -early 1.0
 set_timing_derate -net_delay -late 1.0
 
-proc is_repeater { inst } {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
-}
-
-proc input_net { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
+source [file join [file dirname [info script]] bus_figures.tcl]
 
 # named source of a net, back through repeaters
 proc origin_of { net } {
@@ -41,10 +30,10 @@ proc origin_of { net } {
     if { [[$inst getMaster] isBlock] } {
       return tile:[[$driver getMTerm] getName]
     }
-    if { ![is_repeater $inst] || [input_net $inst] == "NULL" } {
+    if { ![bus_is_repeater $inst] || [bus_input_net $inst] == "NULL" } {
       return [string map {\\ ""} [$inst getName]]
     }
-    set net [input_net $inst]
+    set net [bus_input_net $inst]
   }
   return none
 }
