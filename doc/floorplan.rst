@@ -115,6 +115,43 @@ north pairs' SRAMs or along the row channel. With the region at the mouth of
 the row channel, the copies for both outer pairs of each side ran along the
 row channel and overflowed 50 of its gcells at the east end.
 
+The region was tried again in the bus trials (the run record Bus repeaters:
+estimates, placement and strength), with the estimates of `Wire estimates`_
+and the sum tree's region described below, in the middle of the spine, level
+with the row channel, and at its south end above the sample registers. The
+middle shortens the bus,
+since no pair is then more than half the die's height away, but it brings
+back the row channel's overflow. The south end gains nothing, because the
+copies for the north pairs then run the die's height. The region therefore
+stays in the north. Figures are at global routing, with setup at SS on the
+global routes.
+
+==================  =========  ========  =========  =================  =========
+Write-bus region    Repeaters  Guides    Setup      Overflow (trial)   Overflow
+==================  =========  ========  =========  =================  =========
+north (b13)         2,835      278.0 mm  +46.6 ps   4 gcells           280 edges
+middle (b14)        2,198      231.8 mm  +37.0 ps   400 gcells         1,505 edges
+south end           2,839      279.9 mm  +67.8 ps   3 gcells           297 edges
+==================  =========  ========  =========  =================  =========
+
+Repeaters counts the cells added on the bus's nets (hold buffers apart), and
+guides the global router's guides of those nets. The trial overflow is that
+of the trial global route after placement, and the last column counts the
+gcell edges over capacity after the global router's last iteration. In the
+middle, the overflow lay in the row channel at its east end (x 433 to 450 um),
+as before.
+
+The sum tree has no region. In the bus trials its input registers
+(``u_sum.data_in``, ``u_sum.valid_in``), carry-save adders and registers
+(``u_sum.sum_q``, ``u_sum.carry_q``), 2,487 cells of 634 um2, were placed in a
+region of 60.0 x 21.1 um (density 0.5) centred on the spine, 2 um above the
+south strip. After placement, slack rose from +36.0 to +70.9 ps and the
+trial global route overflowed 4 gcells instead of 46, but the partials'
+repeaters fell only from 3,030 to 2,984, since their wire stays about 300 um
+a bit. With the repair against coupling of `Repair and routing`_ the region
+failed the crosstalk check (-5.5 ps of setup with coupling with the
+estimates, -5.9 ps without them), so it was dropped.
+
 The regions serve global placement only. They are removed before the clock
 tree, because the detailed placer keeps every cell outside a group out of its
 region, which pushed the tree's leaf buffers out of the pockets (145 ps of
@@ -273,24 +310,81 @@ after it, and the design is buffered and repaired for slew and load, legalized,
 and then repaired for setup and hold once more after detailed placement.
 
 The cell counts, utilization, slack, congestion and clock figures of this
-document come from the clean sign-off run of the top, from its stage reports
-and its final layout, as the run record of that run describes.
+document come from the build of release 1.1 at revision f44044d, from its
+stage reports and its final layout, unless a trial is named. The hold trial
+brought in the scan order of `Scan`_, the delay cells of `Repair and
+routing`_ and the SRAM lead of 110 ps, before the repair against coupling.
+The bus trials are those of the run record Bus repeaters: estimates,
+placement and strength. The placement report
+(``build/grebe_bf/place/report.txt``) gives:
 
 ==============================  ===========  ==========================================
 Step                            Worst slack  Other figures
 ==============================  ===========  ==========================================
-timing repair after placement   +21.7 ps     TNS 0.0 ps, hold +22.5 ps
-trial global route              .            22 gcells over
-placed cells                    .            38,258 cells, 4,485 um2, utilization 53.0%
+timing repair after placement   -122.3 ps    TNS -792.1 ps, hold +14.2 ps
+trial global route              .            37 gcells over
+placed cells                    .            39,003 cells, 4,291 um2, utilization 52.8%
 ==============================  ===========  ==========================================
 
-The trial global route takes M2 to M7 with 25% of each layer held back. Setup
-is met under the ideal clock. The worst path runs from a north tile's
-``scan_out`` pin straight to its port, across the die from the north strip to
-the pin field (``u_tile7`` to ``scan_out[28]``). The floorplan check measures
-the synthesis netlist with its scan flops and the macros, the 52.1% of
-`Outline`_, against a band of 2 points around 52%, and passes on both the
-placed and the final DEF.
+The trial global route takes M2 to M7 with 25% of each layer held back. With
+the estimates of `Wire estimates`_, setup fails under the ideal clock on the
+write bus, from ``u_input.write_data[25]`` to ``u_port4.data_q[25]`` through
+eleven inverters and buffers, most of them INVx1 and INVx2. Setup is repaired
+again at the clock-tree stage and after global routing (see `Repair and
+routing`_). The floorplan check measures the synthesis netlist with its scan
+flops and the macros, the 52.1% of `Outline`_, against a band of 2 points
+around 52%, and passes on both the placed and the final DEF.
+
+Wire estimates
+--------------
+
+Placement, repair and the clock tree estimate wires from the platform's
+extraction rules, the rules that also extract the routed top (the
+place-and-route tool's own settings in the tools folder). For tools without
+rules, ``flow/top/wire_rc.tcl`` gives values fitted to the extraction of the
+routed top. Layer resistance comes from a fit of each net's extracted
+resistance to its routed length on each layer and its vias, which matches
+every net over 20 um to within 0.2% in the median. Capacitance comes from the
+same fit without vias, so the vias and pin access are counted into the
+length. Placement estimates take one value for every signal wire, 25.0 ohm
+and 0.170 fF a micrometre, fitted to the delays of the long write-bus,
+partial and SRAM nets. The platform's own value (32.3 ohm and 0.173 fF) has
+more than twice the RC product of the extracted M5 to M7 wires.
+
+=====  ===========  ===========
+Layer  ohm per um   fF per um
+=====  ===========  ===========
+M2     29.7         0.228
+M3     31.3         0.145
+M4     17.9         0.171
+M5     18.9         0.176
+M6     12.0         0.149
+M7     12.6         0.173
+=====  ===========  ===========
+
+``make top-estimates`` takes the 12 longest nets (half perimeter) of the
+write bus, of the partial buses and of the SRAM inputs in the final layout,
+and gives each one's wire delay from the driver pin to its latest load and
+its load, from the placement estimate, from the global-route estimate and
+from the extracted wires, at SS with the net derates at 1. It writes
+``build/grebe_bf/estimates/estimates.rpt``. The medians of estimate over
+extraction on the 36 nets are:
+
+===========================  ==============  =======  =======  =======  =======
+Layout                       Wire values     P delay  G delay  P load   G load
+===========================  ==============  =======  =======  =======  =======
+release 1.0                  platform        1.33     1.09     0.99     1.03
+release 1.0                  fitted          1.04     1.07     0.97     1.02
+release 1.0                  rules           1.04     0.95     1.02     0.98
+release 1.1                  rules (flow)    1.21     0.94     1.02     0.99
+===========================  ==============  =======  =======  =======  =======
+
+P is the placement estimate and G the global-route estimate. The rows of
+release 1.0 were measured in the bus trials on the released layout. The
+partials run over the tiles on M7, where they have few neighbours, so the
+placement estimate gives them the largest ratio with any values (1.69 of the
+extracted delay in release 1.1, against 1.21 for the write bus and 0.81 for
+the SRAM inputs).
 
 Scan
 ----
@@ -328,24 +422,60 @@ pin, so neither the port nor the tile pin sees a long wire in function. After
 the first placement the chains hold 47.6 mm of scan wire, with no hop over
 330 um.
 
+The order by location ignores the clock tree, which does not yet exist. In the
+layout of release 1.0, only 3,214 of the 6,836 hops between top flops joined
+two flops of one clock leaf. At every other hop the launch and capture clocks
+part above the leaves, where their arrivals differ by up to 23 ps and the 5%
+derates act on the unshared clock paths. After the setup repair of the tree
+stage, the hops within one leaf kept at least 14 ps of hold slack at FF, and
+2,139 of the 3,617 hops across leaves had less than the 10 ps margin, down to
+-33.8 ps. Repair paid for them with 3,310 hold buffers by the final layout.
+The segments are therefore ordered again once the tree is built and before
+its repair. Each segment keeps its flops, its port and its tile pin. The
+flops are grouped by their clock path from the root, the branches of each
+tree node are taken in the order of their mean place in the segment as
+stitched, and the flops of one leaf follow each other by nearest neighbour,
+the one nearest the tile pin last. The buffers and inverter pairs that served
+only the old hops are removed.
+
+The clock-tree stage of the release 1.1 build reports the order before and
+after (``build/grebe_bf/cts/cts.log``), and ``make top-added-cells`` counts
+the hold cells of the scan segments in the final layouts of both releases.
+
+=========================================  ================  ==================
+Figure                                     Stitched          Ordered by the tree
+=========================================  ================  ==================
+hops within one clock leaf                 3,263 of 6,836    5,557 of 6,836
+scan wire at the tree stage (Manhattan)    56.4 mm           58.5 mm
+longest hop                                398.1 um          414.1 um
+buffers of the old hops, removed           359               0
+hold cells on scan segments, final         3,310 (1.0)       283 (1.1)
+=========================================  ================  ==================
+
+The chains keep the lengths, ports and tile segments of the first table of
+this section, and ``make scan-shift-top`` passed on the final layout of the
+hold trial.
+
 The enable reaches 6,898 pins (6,868 scan flops, 22 clock gates and the eight
 tiles' ``scan_en``). The buffers that placement puts on it are removed, because
 repair strung them up to 29 deep, and a tree is built in their place. The pins
 are cut into clusters of at most 32 pins and 40 um of half perimeter, each
 under a ``BUFx4``, and those buffers are grouped by eight under further levels
 until the port drives eight or fewer. The leaves are kept from later repair.
-An inverter on the enable is kept and counts as a pin. In the clean sign-off
-run, inverters that placement had put on the enable already carried most of
-its pins, so the script removed 5 buffers and built 16 in two levels over the
-46 pins left. The rest of the enable's cells in `Cells added to the top`_ come
-from repair.
+An inverter on the enable is kept and counts as a pin. Inverters that
+placement puts on the enable already carry most of its pins. In the clean
+sign-off run of release 1.0 the script removed 5 buffers and built 16 in two
+levels over the 46 pins left, and in the release 1.1 build 3 pins were left
+and no buffer was built. The rest of the enable's cells in `Cells added to
+the top`_ come from repair.
 
 Clock tree
 ----------
 
 The tree is built for the top's 6,868 registers and the eight tile clock pins
-from BUFx12 cells, with clock wires estimated on M5 and the leaves aimed at a
-slew of 70 ps at SS. The tile's timing views give its own insertion as the mean
+from BUFx12 cells, with clock wires estimated as `Wire estimates`_ describes
+(on M5 for tools without extraction rules) and the leaves aimed at a slew of
+70 ps at SS. The tile's timing views give its own insertion as the mean
 arrival at its registers (167.5 ps at SS, 125.9 ps at TT, 102.2 ps at FF), so a
 tile clock pin is clocked that much ahead of the top's registers. Port delays
 are taken off while the tree is built and read again after it, because they
@@ -354,7 +484,7 @@ count from the mean clock arrival.
 The SRAM clock pins are taken off the clock net before the tree is built, since
 the tree builder would put them on a tree of their own, far ahead of their
 registers. Afterwards each SRAM pair gets a BUFx12 in the gap next to its clock
-pins, fed from the tree net whose arrival puts the pins 80 ps (at SS) ahead of
+pins, fed from the tree net whose arrival puts the pins 110 ps (at SS) ahead of
 the median arrival at the pair's memory-port registers. A tile clock pin that
 lands more than 15 ps off the top's mean is hung the same way. The tap is
 chosen by measurement among the six nearest candidates within 120 um. The
@@ -364,64 +494,157 @@ The search runs twice over all hung buffers, because a buffer on its first
 guess can load a leaf net with a long wire and move the registers on it, and
 with them the targets of the others.
 
-The arrivals of the final layout, routed and extracted, are:
+The lead is set by hold at both ends. The SRAM inputs need 50 ps of hold at
+every corner, which the lead gives them without buffers, and the read data
+must not race into the tiles, which bounds the lead from above (the band of
+the verification document, section SRAM clock and gate-level simulation, 6 to
+154 ps at SS and 31 to 160 ps at FF). FF sets the lower end, where the cells
+are fast and the hold time is not. In the hold trial the lead was swept at
+the clock-tree stage, with the rest of the flow as it was before the scan
+order and the delay cells. The leads are those of the stage report after the
+tree's repair, and the hold buffers are those that its repair put on the SRAM
+inputs and on the read data.
+
+=======  ==============  =============  ===========  =========  ==========  ========
+Lead     Leads, SS       Leads, FF      SRAM inputs  Read data  Setup, SS   Hold, FF
+=======  ==============  =============  ===========  =========  ==========  ========
+80 ps    60.5 to 91.2    10.3 to 43.9   2,355        0          +16.1 ps    +10.0 ps
+100 ps   78.0 to 106.9   35.8 to 56.3   897          0          +26.2 ps    +10.0 ps
+110 ps   76.5 to 127.8   31.9 to 66.8   613          0          +26.6 ps    +10.0 ps
+120 ps   72.4 to 131.4   31.7 to 67.4   625          0          +21.3 ps    +10.0 ps
+135 ps   100.9 to 173.6  45.6 to 88.9   14           819        +13.2 ps    +10.0 ps
+=======  ==============  =============  ===========  =========  ==========  ========
+
+The taps land up to 50 ps from their target, because the tree's arrivals come
+in steps and an early tap must lie within reach. At 135 ps one pair already
+leads by 174 ps, and repair pads the read data into its tile instead. Global
+routing then moves the leads by up to 40 ps more. With all of its changes in
+place, the hold trial's global-route stage gave leads up to 151.5 ps at SS
+with 120 ps and put 450 hold buffers on the read data, against 140.6 ps and
+none with 110 ps. The lead is therefore 110 ps. In that trial the pair of
+``u_port7`` stayed at about 80 ps at SS (40 ps at FF) whatever the setting,
+since no tap within twice the reach arrived early enough. In the final layout
+of release 1.1 the pairs lead by 102.9 to 117.7 ps at SS, 36 ps under the
+upper end, and by 52.9 to 72.4 ps at FF.
+
+The arrivals of the final layout, routed and extracted, come from the clock
+arrivals of the top's stage report after the repair round
+(``build/grebe_bf/eco/stage.rpt``):
 
 ===========================================  ===================  ===================  ===================
 Figure                                       SS                   TT                   FF
 ===========================================  ===================  ===================  ===================
-top's registers, mean (range)                424.6 (406.8-439.7)  322.2 (308.4-336.9)  263.3 (250.6-278.8)
-SRAM lead over its memory-port registers     72.4 to 99.1         50.5 to 66.1         32.0 to 48.9
-tile clock pins                              253.3 to 274.5       198.0 to 214.5       165.0 to 179.8
-tile registers against the top's mean        -3.9 to +17.4        +1.7 to +18.2        +3.9 to +18.7
-port registers, farthest from the mean       13.1                 6.9                  6.8
-worst clock slew at a register               37.2                 .                    .
+top's registers, mean (range)                444.1 (421.9-468.7)  334.0 (317.6-359.2)  271.7 (258.7-296.9)
+SRAM lead over its memory-port registers     102.9 to 117.7       70.7 to 88.9         52.9 to 72.4
+tile clock pins                              257.0 to 297.6       198.6 to 226.6       165.2 to 186.4
+tile registers against the top's mean        -19.6 to +21.1       -9.5 to +18.5        -4.4 to +16.8
+port registers, farthest from the mean       14.8                 11.4                 10.5
+worst clock slew at a register               37.3                 .                    .
 ===========================================  ===================  ===================  ===================
 
-Times are in picoseconds. The tile registers are the tile clock pin's arrival
-plus the tile's own insertion.
+Times are in picoseconds. An SRAM's lead is the mean arrival at its pair's
+memory-port registers less the arrival at its clock pin, the measure that
+``make sram-lead`` checks (the verification document, section SRAM clock and
+gate-level simulation). The tile registers are the tile clock pin's arrival
+plus the tile's own insertion. The port registers are the 836 registers on
+port paths, and their figure is the stage report's, at each corner. The
+earlier taps of the 110 ps lead are nets higher in the tree, and the wires to
+their hung buffers slow the registers below them, so the registers spread
+over 46.8 ps at SS, where they spread over 32.9 ps in release 1.0 with the
+lead of 80 ps. The taps of ``u_port0`` and ``u_port4`` share
+``clknet_4_3_0_clk``. In the hold trial the taps of ``u_port4`` and
+``u_port5`` shared a net with 154 um of wire to the farther buffer, whose
+input slew was 115 ps at SS. A global-route estimate of that net once gave it
+787 ps in a trial with the lead alone, and hold repair then filled the two
+pairs' inputs with about 9,000 buffers.
 
 Repair and routing
 ------------------
 
 Timing is repaired at SS and FF together, after the tree and after global
-routing, with margins of 10 ps for setup and hold. The SRAMs have a typical
+routing, with margins of 10 ps for setup and hold on the tables. Setup after
+global routing is repaired with the coupling terms instead, as described
+below. The SRAMs have a typical
 view only and keep the constraints' 10% derate at both corners. The
 place-and-route tool's own repair against crosstalk, which put repeaters on
 every net into or over a macro, is off (see `Cells added to the top`_).
 Signals route on M2 to M7, and M8 and M9 carry only the grid. A scripted round
 on the routed database extracts the wires, repairs hold and setup where they
-fail at either corner, then slew and capacitance, and reroutes the touched
-nets. Slew and capacitance are counted with ``scan_en`` free, because the
-function mode holds it by case analysis, which leaves the enable tree without
-slew in the timer, while sign-off judges the tree in either mode. Fill cells
+fail at either corner, first on the tables and then with the coupling terms,
+then slew and capacitance, and reroutes the touched nets. Slew and
+capacitance are counted with ``scan_en`` free, because the function mode
+holds it by case analysis, which leaves the enable tree without slew in the
+timer, while sign-off judges the tree in either mode. Fill cells
 close the rows, and the GDS is merged with the tile's own GDS (the SRAMs are
 abstract views).
 
-==========================  =========  ========  ============  ================================================
-Stage                       Setup, SS  Hold, FF  Hold buffers  Other
-==========================  =========  ========  ============  ================================================
-clock tree and repair       +12.0 ps   +10.0 ps  5,925         .
-global route and repair     +59.6 ps   +10.0 ps  1,546         174 gcell edges over, 830 buffers
-detailed route, extracted   +74.2 ps   +7.9 ps   .             no router violations
-round on the routed layout  +74.2 ps   +7.9 ps   0             45 pins over the slew limit to 0, 13 nets rerouted
-==========================  =========  ========  ============  ================================================
+From the clock tree on, hold repair may take the kit's delay cells (HB1xp67 to
+HB4xp67) in their RVT flavour, the slowest. The platform bars them together
+with every other cell of an ``xp`` size, so the later stages of the top bar
+those others by name, and the LVT and SLVT delay cells by flavour. The
+place-and-route tool keeps the delay cells for hold repair alone (see the tools
+folder). Left free, setup and slew repair resized about 750 repeaters into
+HB1xp67 for its small area, and its weak drive slows long nets. One delay cell
+stands in for two to four buffers. In the hold trial, on the tree stage of the
+flow as it was before the scan order and the new lead, the delay cells alone
+took the hold cells from 5,925 (468.6 um2) to 4,096 (265.6 um2). Hold repair
+also resizes some port buffers of the sample inputs into delay cells (75 in
+the final layout of that trial), which the class of their nets counts.
 
-The slack of the first two rows is the flow's own, at SS and FF together, and
-that of the last two comes from the stage reports on the extracted wires. At
-global route, repair added 49 buffers for slew and load and 781 for setup, and
-the worst path runs inside the sum tree, from ``u_sum.sum_q[0][1]`` to
-``u_sum.beat_q[8]``. In the final layout it runs from ``u_sum.sum_q[1][5]`` to
-``u_sum.beat_q[24]``. The final layout has 32,689 cells (taps and fill left
-out) at a utilization of 53.3%, with 7,471 hold buffers, and 2.3% of the cells
-are SLVT. The scan hops, whose flops stand close together, and the SRAM inputs
-take most of the hold buffers.
+Setup and hold are also repaired against coupling between wires. Sign-off
+timing has no coupling terms, but the crosstalk check times the final layout
+with the router's coupling terms and fails on a negative slack (the run
+record Crosstalk on the final layouts). Under those terms a long bus whose
+bits switch together loses much of its wire delay to its neighbours, so
+setup is repaired with them while the wires are still only global routes.
+After global routing the flow's own repair (``flow/top/grt_repair.tcl``)
+stands in for the stock incremental repair. It repairs slew and load on the
+tables, then setup with the coupling terms at a margin of 50 ps, which covers
+what the routes add over their estimate, then hold on the tables at the
+10 ps margin, each step followed by incremental global routing and
+legalization. The round on the routed layout repairs hold and setup on the
+tables first. With the coupling terms it then repairs hold where it falls
+below 0, at a margin of 3 ps, and setup where it falls below 0, at a margin
+of 10 ps. In the release 1.1 build the round found -4.4 ps of setup and
+-2.1 ps of hold with coupling, added 757 hold cells and left +10.3 and
++8.7 ps, timed with both corners loaded. The outputs are held to an 80 ps
+transition, which the constraints document gives under Top ports.
+
+==========================  =========  ========  ==========  ================================================
+Stage                       Setup, SS  Hold, FF  Hold cells  Other
+==========================  =========  ========  ==========  ================================================
+clock tree and repair       -42.4 ps   +9.9 ps   867         24,752 cells, SLVT 1.2%
+global route and repair     +86.3 ps   +10.7 ps  2,074       26,059 cells, SLVT 11.6%, 48 gcell edges over
+detailed route, extracted   +101.7 ps  +10.3 ps  2,074       no router violations
+round on the routed layout  +101.7 ps  +11.0 ps  2,831       10 pins over the slew limit to 0, 1,385 nets
+                                                             routed again
+==========================  =========  ========  ==========  ================================================
+
+The figures come from the stage reports (``build/grebe_bf/STAGE/stage.rpt``),
+which time the first two rows on estimated wires and the last two on the
+extracted wires. Hold cells counts every hold cell of the layout at that
+stage. The tree stage's report finds its worst path on a partial bus, from
+``u_tile4/part_data[63]`` to ``u_sum.data_in[543]`` through six INVx1 and
+INVx2 repeaters, where the flow's own repair of that stage ended at +86.0 ps
+of setup and +10.0 ps of hold on its estimate (``build/grebe_bf/cts/cts.log``).
+The two estimates were not compared further. At global route, repair added
+12 buffers for slew and load, inserted 422 and removed 334 for setup with the
+coupling terms and resized 5,696 cells, 2,793 of them to another threshold
+voltage, which took the SLVT share from 1.2% to 11.6%. It then added 1,207
+hold cells. In the final layout the worst setup path at SS runs from
+``u_sum.sum_q[2][5]`` to ``u_sum.beat_q[41]`` (+101.7 ps). Setup is
++213.7 ps at TT and +262.8 ps at FF, and hold +33.6 ps at SS, +18.7 ps at TT
+and +11.0 ps at FF. The final layout has 26,817 cells (taps and fill left out) at
+a utilization of 53.0%, with 2,831 hold cells, and 11.3% of the cells are
+SLVT. The sample ports, the scanline path and the write bus take most of the
+hold cells (see `Cells added to the top`_).
 
 Cells added to the top
 ----------------------
 
 The synthesis netlist of the top holds 14,408 standard cells. The final layout
-holds 32,689 (taps and fill left out), of which 14,268 keep their synthesis
-names and 18,421 were added by the flow. The other 140 synthesis cells were
+holds 26,817 (taps and fill left out), of which 14,187 keep their synthesis
+names and 12,630 were added by the flow. The other 221 synthesis cells were
 rebuilt by timing repair. Each added cell is classed by the nets it serves.
 Its output is traced forward through buffers, inverters and unnamed logic to
 the registers, macro pins and ports that it reaches, and its input back to the
@@ -433,33 +656,34 @@ then the classes are tried in the order of the table.
 Class                     Cells   Area     Wire   Longest tree                      Cause
                                   (um2)    (mm)
 ========================  ======  =======  =====  ================================  ======================================
-clock tree                497     115.9    23.5   ``clk``, 11.16 mm                 6,876 sinks at 70 ps leaf slew
-scan enable               460     39.7     15.3   ``scan_en``, 15.43 mm             6,898 pins over the whole die
-scan segments             510     36.7     27.9   ``u_input.write_data[81]``        north scan outputs cross the die
-                                                  segment, 1.21 mm
-hold                      7,471   605.1    31.7   ``u_input.write_data[5]``,        scan hops, SRAM pins, sample ports
-                                                  1.19 mm
-write-bus broadcast       2,909   206.7    218.6  ``u_input.write_data[14]``,       wire across the die, RC model
-                                                  1.47 mm
-partial buses             3,849   240.9    223.0  ``u_sum.data_in[524]``, 505 um    spread placement, RC model
-sample input              841     54.5     34.5   ``u_input.skid_valid``, 351 um    pin field to the north region
-scanline output           338     27.2     5.5    the FIFO read select, 730 um      port buffers, FIFO read select
-SRAM address and control  388     31.9     17.3   a write decode, 512 um            restructured decodes to the pockets
-other                     1,158   84.3     52.9   a ring remap, 1.05 mm             ring, sum-tree adders, resets
-total                     18,421  1,442.9  650.1  .                                 .
+clock tree                439     102.4    23.7   ``clk``, 11.49 mm                 6,876 sinks at 70 ps leaf slew
+scan enable               459     37.8     15.9   ``scan_en``, 16.02 mm             6,898 pins over the whole die
+scan segments             351     28.6     22.3   ``u_input.write_data[239]``       north scan outputs cross the die
+                                                  segment, 763 um
+hold                      2,831   182.2    1.3    ``u_input.write_data[32]``,       sample ports, scanline, write bus
+                                                  1.24 mm
+write-bus broadcast       2,858   202.7    219.0  ``u_input.write_data[32]``,       wire across the die, delay under
+                                                  1.24 mm                           coupling
+partial buses             3,216   193.3    223.2  ``u_tile4/part_data[95]``, 518    spread placement, delay under
+                                                  um                                coupling
+sample input              825     48.7     37.6   ``u_input.skid_valid``, 687 um    pin field to the north region
+scanline output           405     42.2     5.8    the FIFO read select, 724 um      port buffers, FIFO read select
+SRAM address and control  261     15.0     11.4   an address gate (``_27725_``),    restructured decodes to the pockets
+                                                  538 um
+other                     985     57.3     45.8   a NOR2 (``_25135_``), 1.16 mm     ring, sum-tree adders, resets
+total                     12,630  910.1    606.0  .                                 .
 ========================  ======  =======  =====  ================================  ======================================
 
 Wire is the routed wire of the nets that the class drives. The longest tree is
 the synthesis net with the most routed wire once the wire of every buffer on
-it is added, named by its driver. Of the hold buffers, 3,310 lie on scan
-segments, 2,854 on SRAM address, data and control pins, 953 behind the sample
-ports (minimum input delay 0), 239 on the scanline path and 115 elsewhere.
-Other holds the sum tree's own adders (453), the configuration ring (about
-420), the sequencer's tile controls (87), the resets and 24 tie cells on the
+it is added, named by its driver. Of the hold cells, 910 lie behind the sample
+ports (minimum input delay 0), 906 on the scanline path, 440 on the write bus,
+283 on scan segments, 129 on SRAM address, data and control pins, 9 on the
+partial buses and 154 elsewhere. Other holds the sum tree's adders and their
+repeaters (341), the configuration ring (about 460), the sequencer's inputs
+and tile controls (about 120), the resets (about 30) and 24 tie cells on the
 tile identifiers. The figures come from ``make top-added-cells`` on the final
-layout of the top, which writes ``build/grebe_bf/added_cells/added_cells.rpt``,
-in the clean sign-off run, whose record is titled Clean sign-off from a fresh
-clone.
+layout of the top, which writes ``build/grebe_bf/added_cells/added_cells.rpt``.
 
 One class was an error. An earlier layout held 59,476 cells, 45,124 of them
 added: 8,067 on the write bus, 10,882 on the partial buses and 12,576 on the
@@ -472,23 +696,35 @@ that repair is now off. The same floorplan, placement and repair
 then gave 18,421 added cells (1,442.9 um2 against 4,137.8), setup +74.2 ps
 and hold +7.9 ps after routing. The SRAM nets lost the most (12,576 to 388),
 and their hold buffers rose (639 to 2,854), since the SRAM inputs need about
-50 ps of hold at every corner and the repeaters no longer supply it.
+50 ps of hold at every corner and the repeaters no longer supply it. In the
+hold trial, the lead of 110 ps, the delay cells and the scan segments in the
+order of the clock tree (see `Clock tree`_, `Repair and routing`_ and
+`Scan`_) took the hold cells from 7,471 to 1,906 and the added cells from
+18,421 (1,442.9 um2) to 12,326 (944.9 um2), with setup at +72.5 ps and hold
+at +9.7 ps after routing. Release 1.1, with the repair against coupling of
+`Repair and routing`_, holds 2,831 hold cells and 12,630 added cells
+(910.1 um2), with more hold cells on the sample ports and the scanline path
+than the hold trial (910 and 906 against 439 and 272).
 
-The write bus and the partial buses still carry more repeaters than their
+The write bus and the partial buses carry more repeaters than their slew
 limits need. Unbuffered, with the M5 to M7 wire RC (14.6 ohm and 0.165 fF a
 micrometre), the longest write-bus bits reach 2.5 to 3.0 ns of slew and the
 longest partials 0.84 to 0.97 ns, against the Liberty limit of 320 ps. A
 buffer drives at most 279 um of M5 to M7 within that limit (180 um with the
-flow's estimate), so the write-bus nets need about 730 buffers and the
-partials about 330, where they hold 2,909 and 3,849. Two causes remain: the
-estimates of placement and repair use the platform's mixed signal RC (32.3
-ohm and 0.173 fF a micrometre), more than twice the RC product of the
-extracted wires, and placement at a density of 0.40 spreads the sum tree's
-input registers and adders between the tiles and the spine, so each partial
-runs on two long wires. An area and power recovery after the release would
-re-space the write-bus and partial nets to the M5 to M7 length limit with
-estimates on M5 to M7. The clock tree, the scan enable and the hold buffers
-are set by their own targets and are not part of it.
+platform's estimate), so the write-bus nets need about 730 buffers and the
+partials about 330, where they hold 2,858 and 3,216 against targets of 1,100
+and 500. Neither the estimates (`Wire estimates`_), nor a placement of the
+sum tree or of the write-bus registers (`Pockets`_), nor stronger repeaters
+brought them near that. The repeaters are put in by the repair inside the
+timing-driven global placement (8,876 cells named ``rebuffer`` in the release
+1.0 run) and by setup repair. Under the coupling terms the buses need them
+for delay rather than for slew, because a 256-bit bus whose bits all switch
+in one cycle loses about 70% of its wire delay to its neighbours. Sized up to
+INVx4 or BUFx4 before the clock tree, the repeaters made hold with coupling
+fail by 16.6 ps, and with INVx1 and INVx2 kept out of the flow setup failed
+by 57.2 ps after placement and hold took 4,600 more buffers. The run record
+Bus repeaters: estimates, placement and strength gives the trials. The clock
+tree, the scan enable and the hold cells are set by their own targets.
 
 Build
 -----
@@ -511,8 +747,9 @@ the repair round and the final DEF, GDS, database, netlist and extracted
 parasitics under ``build/grebe_bf/final``. ``make views`` writes the hand-off
 views into ``build/handoff/``, as the integration notes list them under
 Hand-off views. Each stage writes ``stage.rpt`` beside its database,
-with slack at SS, TT and FF, the clock arrivals above and the shares of area
-and flavours. The later stages need the tile's timing views.
+with slack at SS, TT and FF, the clock arrivals above, the shares of area
+and flavours, and the repeaters of the write bus and the partial buses. The
+later stages need the tile's timing views.
 
 .. figure:: pictures/grebe_bf_routed.png
    :width: 100%
@@ -522,6 +759,22 @@ and flavours. The later stages need the tile's timing views.
 Open items
 ----------
 
-- The SRAM leads at FF (see `Clock tree`_) stay under the hold that the SRAM
-  inputs need, so their address, data and control pins carry hold buffers (see
-  `Cells added to the top`_).
+- The write bus and the partial buses hold 2,858 and 3,216 repeaters against
+  targets of 1,100 and 500 (see `Cells added to the top`_). Under the coupling
+  terms they need their repeaters for delay, and no trial of estimates,
+  placement or repeater strength came near the targets.
+- Both levels pass the crosstalk check by small margins. At the top setup
+  with coupling is +5.91 ps, on ``scan_out[22]``, and hold +6.00 ps, and every
+  setup endpoint loses more than 5 ps to coupling.
+- The stage report of the clock-tree stage gives -42.4 ps of setup on a
+  partial bus, where the flow's own repair of that stage ended at +86.0 ps on
+  its estimate (see `Repair and routing`_). The repair after global routing
+  meets it, and the two estimates were not compared.
+- In the final layout three tiles' registers land more than 15 ps from the
+  top's mean at SS (``u_tile0`` +21.1 ps, ``u_tile6`` +20.0 ps and
+  ``u_tile3`` -19.6 ps). The clock pins of ``u_tile0`` and ``u_tile6`` are
+  hung on the tree and that of ``u_tile3`` is not, so the arrivals moved after
+  the tap search.
+- The hung SRAM buffers take long wires off taps high in the tree. No slew
+  limit guards the tap search, and in the hold trial the tap shared by
+  ``u_port4`` and ``u_port5`` reached 115 ps of input slew at SS.

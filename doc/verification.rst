@@ -195,14 +195,16 @@ simulation.
 
 The lead that the design relies on is bounded by hold alone. Taken from the
 static timing of the signed-off layout, with each SRAM's slack moved by the
-change of its lead, the band is as follows.
+change of its lead, the band is as follows. It was derived on the layout of
+release 1.0 and is kept for release 1.1, whose leads the last column gives.
 
 ======  ===========  ====================================  ============  ==========================================  =================
-Corner  Lowest lead  Set by                                Highest lead  Set by                                      Leads signed off
+Corner  Lowest lead  Set by                                Highest lead  Set by                                      Leads, release
+                                                                                                                     1.1
 ======  ===========  ====================================  ============  ==========================================  =================
-SS      6 ps         hold at SRAM 5 odd ``addr_in``,       154 ps        hold of SRAM 2 odd's read data at           80.5 to 97.2 ps
+SS      6 ps         hold at SRAM 5 odd ``addr_in``,       154 ps        hold of SRAM 2 odd's read data at           102.9 to 117.7 ps
                      88.9 ps of slack at a 94.1 ps lead                  ``u_tile2``, 62.9 ps at a 91.5 ps lead
-FF      31 ps        hold at SRAM 3 even ``we_in``,        160 ps        the same path, 113.4 ps at a 46.7 ps lead   42.8 to 52.7 ps
+FF      31 ps        hold at SRAM 3 even ``we_in``,        160 ps        the same path, 113.4 ps at a 46.7 ps lead   52.9 to 72.4 ps
                      16.2 ps of slack at a 46.4 ps lead
 ======  ===========  ====================================  ============  ==========================================  =================
 
@@ -213,11 +215,15 @@ with at least 477.1 ps of slack, set no lower end above zero.
 ``make sram-lead`` holds every SRAM to this band. It reads the clock arrivals
 section of the stage report after the last repair (``eco/stage.rpt``) at the
 slow and fast corners, and it fails when a lead lies outside the band, when
-an SRAM has no line, or when a line of the section does not parse. On the
-signed-off layout it prints::
+an SRAM has no line, or when a line of the section does not parse. A lead is
+the mean clock arrival at the pair's memory-port registers less the arrival
+at the SRAM's clock pin. The signed-off layout of release 1.0 had leads of
+80.5 to 97.2 ps at SS and 42.8 to 52.7 ps at FF. On the build of release 1.1
+at revision f44044d (``make sram-lead THREADS=2 TOP_CORES=2``) it prints::
 
-   slow: 16 SRAM leads from 80.5 to 97.2 ps, band 6 to 154 ps
-   fast: 16 SRAM leads from 42.8 to 52.7 ps, band 31 to 160 ps
+   slow: 16 SRAM leads from 102.9 to 117.7 ps, band 6 to 154 ps
+   fast: 16 SRAM leads from 52.9 to 72.4 ps, band 31 to 160 ps
+   PASS: sram-lead, every SRAM leads its memory-port registers within the band at slow and fast (build/grebe_bf/eco/stage.rpt)
 
 It also fails on the clock arrivals of both reproduced taps, written by the
 same report procedure. A tap below a clock gate that happened to land within

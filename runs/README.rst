@@ -35,4 +35,11 @@ c3     both        release bars          +86.9   0        +8.6   0         0    
 c4     both        clean make signoff    +86.9   0        +8.6   0         0       4,642     bf792af, identical DEFs, SIGNOFF PASS
 c5     both        views, release bars   +86.9   0        +8.6   0         0       4,642     views pass, release 1.0 (release-1.0)
 x1     both        crosstalk check       -236.5  .        +1.8   .         .       .         release 1.0 with coupling, tile -47.1, +4.3
+b12    grebe_bf    global route          +86.4   0        +10.0  46        .       4,122     estimates by extraction rules (estimates-buses)
+b13    grebe_bf    global route          +46.6   0        +10.1  4         .       4,106     sum tree region at the spine's south end
+b14    grebe_bf    global route          +37.0   0        +10.0  400       .       4,063     write-bus registers in the middle of the spine
+b15    grebe_bf    ECO, final            +64.3   0        +5.1   4         .       .         b13 to the end, -493 ps with coupling
+b16    grebe_bf    ECO, final            +47.6   0        +13.4  4         .       .         bus repeaters sized after the tree, -323 ps
+b17    grebe_bf    ECO, final            +88.7   0        +9.0   4         0       4,645     bus repeaters sized before the tree, dropped
+x2     both        crosstalk check       +5.9    .        +6.0   .         .       .         release 1.1 with coupling, tile +2.5, +4.2
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

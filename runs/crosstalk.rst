@@ -119,11 +119,12 @@ _04936_   ``u_port5.data_q[123]``, SDFHx1     3      61.5      150.81   295.14  
 _17751_   NOR2x2, u_port0 address select      2      68.9      94.53    238.09  143.56
 ========  ==================================  =====  ========  =======  ======  ======
 
-The four address-select gates (``_18348_``, ``_18409_``, ``_18346_`` and
-``_17751_``) are overstated. The check keeps the critical input that it chose
-without coupling, and with coupling another input of each gate, fed from the
-write-address broadcast, arrives later, so the change counts that input's own
-delay upstream. Taken from the latest input in each timing, these stages grow
+Both tables were made by an earlier version of the check, which chose each
+stage's critical input once, in the timing without coupling, where the check
+now chooses it in each timing. The four address-select gates (``_18348_``,
+``_18409_``, ``_18346_`` and ``_17751_``) are therefore overstated. With
+coupling another input of each gate, fed from the write-address broadcast,
+arrives later, so the change counts that input's own delay upstream. Taken from the latest input in each timing, these stages grow
 by 11 to 35 ps. The hold lists show the same fault, with stage delays below
 zero at the top.
 
@@ -195,3 +196,308 @@ no other timer with coupling was run to compare. The timer warns but does
 not stop when nets lack parasitics, and neither run gave that warning, so
 every net was annotated. ``make signoff`` was not run with the two targets in
 its steps.
+
+Release 1.1
+-----------
+
+Both targets ran on the build of revision f44044d (release 1.1), whose final
+layouts are byte for byte those of the last trial below. As in the baseline,
+each run read the level's final database, its extracted SPEF and its
+function-mode SDC, the top also the tile's timing views, on two threads. The
+check's scripts were those of that revision, which pick each stage's critical
+input in each timing and stop on a SPEF that leaves more than 1% of the nets
+unannotated. Both levels pass::
+
+   PASS: crosstalk setup at slow, worst slack 2.49 ps with coupling (39.09 ps without), 9054 endpoints lose more than 5.0 ps
+   PASS: crosstalk hold at fast, worst slack 4.23 ps with coupling (10.65 ps without), 3903 endpoints lose more than 5.0 ps
+   PASS: crosstalk setup at slow, worst slack 5.91 ps with coupling (101.72 ps without), 22193 endpoints lose more than 5.0 ps
+   PASS: crosstalk hold at fast, worst slack 6.00 ps with coupling (10.96 ps without), 13819 endpoints lose more than 5.0 ps
+
+The first two lines are the tile's (``build/grebe_tile/crosstalk/``), the
+last two the top's (``build/grebe_bf/crosstalk/``).
+
+Cures
+~~~~~
+
+In the tile, the repair round on the routed layout (``flow/tile/eco.tcl``)
+repairs setup with the coupling terms on, at a margin of 25 ps
+(``COUPLED_SETUP_MARGIN`` in ``flow/tile/eco.mk``), after hold on the tables.
+It fixed the tile by sizing alone: 259 instances were resized (35 up, 14 down
+and 210 to another threshold voltage), no cell was added, and 1,717 nets were
+routed again. From the round's report (``build/grebe_tile/eco/eco.rpt``)::
+
+   routed, extracted, with coupling: setup -47.0 ps, tns -1421.0 ps, hold 3.5 ps
+   after the round, extracted: setup 39.1 ps, tns 0.0 ps, hold 10.7 ps
+   after the round, extracted, with coupling: setup 2.5 ps, tns 0.0 ps, hold 4.2 ps
+
+A margin of 10 ps left -2.9 ps with coupling, also by sizing alone. Margins of
+30 and 40 ps gave +10.1 ps but added 144 and 164 buffers, so the margin is
+25 ps, which passes without a new cell.
+
+At the top three changes were needed.
+
+1. After global routing the flow's own repair (``flow/top/grt_repair.tcl``)
+   stands in for the stock incremental repair (``SKIP_INCREMENTAL_REPAIR`` and
+   ``POST_GLOBAL_ROUTE_TCL`` in ``flow/top/route.mk``). It repairs slew and
+   load on the tables, then setup with the coupling terms at a margin of 50 ps
+   (``COUPLED_SETUP_MARGIN``), then hold on the tables at the 10 ps margin,
+   each step followed by incremental global routing and legalization.
+2. The repair round on the routed layout (``flow/top/eco.tcl``) repairs hold
+   where it falls below 0 and setup on the tables, then, with the coupling
+   terms, hold where it falls below 0 at a margin of 3 ps
+   (``ECO_COUPLED_HOLD_MARGIN``) and setup where it falls below 0 at a margin
+   of 10 ps (``ECO_COUPLED_SETUP_MARGIN``, both in ``flow/top/eco.mk``), and
+   slew and capacitance last.
+3. The outputs are held to an 80 ps transition in both modes' constraints.
+   The delay cells that fix the outputs' hold (minimum output delay 0) drove
+   the long wires to the south pins with edges of 173 to 239 ps, and
+   ``in_error``, ``out_data``, ``out_line`` and ``scan_out`` then failed with
+   coupling by up to 36 ps. The constraints document, section Top ports,
+   gives the limit.
+
+The top also carries the wire estimates by the extraction rules of the run
+record Bus repeaters: estimates, placement and strength. The round's report
+(``build/grebe_bf/eco/eco.rpt``) gives::
+
+   routed, extracted, with coupling: setup -4.4 ps, tns -8.5 ps, hold -2.1 ps, hold tns -2.7 ps
+   hold buffers added: 757
+   1385 nets routed again
+   after the round, extracted, with coupling: setup 10.3 ps, tns 0.0 ps, hold 8.7 ps, hold tns 0.0 ps
+
+The round times both corners together, and the check one corner a run, so
+their figures with coupling differ.
+
+Figures
+~~~~~~~
+
+=========================================  ==========  ==========
+Figure                                     grebe_tile  grebe_bf
+=========================================  ==========  ==========
+endpoints timed                            9,054       22,193
+setup at SS without coupling (ps)          +39.09      +101.72
+setup at SS with coupling (ps)             +2.49       +5.91
+setup endpoints losing more than 5 ps      9,054       22,193
+setup endpoints under 0 with coupling      0           0
+hold at FF without coupling (ps)           +10.65      +10.96
+hold at FF with coupling (ps)              +4.23       +6.00
+hold endpoints losing more than 5 ps       3,903       13,819
+hold endpoints under 0 with coupling       0           0
+=========================================  ==========  ==========
+
+==================  ==========  ==========  ==========  ==========
+Loss of slack (ps)  Tile setup  Top setup   Tile hold   Top hold
+==================  ==========  ==========  ==========  ==========
+0 to 5              0           0           5,151       8,374
+5 to 10             6           0           1,760       3,671
+10 to 20            2,455       7           1,186       5,364
+20 to 50            3,410       9,793       957         2,303
+50 to 100           2,350       7,019       0           2,453
+100 and over        833         5,374       0           28
+==================  ==========  ==========  ==========  ==========
+
+Every setup endpoint at both levels still loses more than 5 ps. The losses
+reach 188.16 ps in the tile and 375.90 ps at the top for setup, and 48.68 and
+118.25 ps for hold. The ten largest losses of setup slack, in ps:
+
+===============================================  =======  =====  ======
+Tile endpoint                                    Without  With   Loss
+===============================================  =======  =====  ======
+``g_lane[12].u_lane.aligned_early[1]``           229.08   40.92  188.16
+``g_lane[11].u_lane.aligned_late[1]``            229.74   41.59  188.15
+``g_lane[13].u_lane.aligned_early[1]``           238.31   50.98  187.32
+``g_lane[12].u_lane.aligned_late[1]``            238.59   51.28  187.32
+``g_lane[14].u_lane.aligned_late[1]``            195.61   23.52  172.09
+``g_lane[15].u_lane.aligned_early[1]``           198.31   26.22  172.09
+``g_lane[15].u_lane.aligned_early[10]``          189.96   20.62  169.33
+``g_lane[14].u_lane.aligned_late[10]``           188.64   19.31  169.33
+``g_lane[14].u_lane.aligned_early[1]``           200.35   31.28  169.07
+``g_lane[13].u_lane.aligned_late[1]``            199.69   30.64  169.05
+===============================================  =======  =====  ======
+
+===============================================  =======  ======  ======
+Top endpoint                                     Without  With    Loss
+===============================================  =======  ======  ======
+``u_port3.data_q[61]``                           416.32   40.42   375.90
+``u_port7.data_q[61]``                           445.03   73.61   371.43
+``u_port3.data_q[219]``                          402.40   41.55   360.85
+``u_port0.data_q[113]``                          382.89   27.95   354.95
+``u_port0.data_q[215]``                          464.33   112.67  351.66
+``u_port4.data_q[215]``                          463.64   112.86  350.79
+``u_port7.data_q[77]``                           462.01   112.27  349.74
+``u_port7.data_q[135]``                          431.27   82.64   348.62
+``u_port3.data_q[135]``                          435.09   86.97   348.11
+``u_port3.data_q[77]``                           464.19   116.40  347.79
+===============================================  =======  ======  ======
+
+They lie where they lay at release 1.0, on the lanes' aligned samples in the
+tile and on the write data of the memory ports at the top, but each of them
+now keeps at least 19 ps of slack with coupling. The ten largest hold losses in
+the tile are again bit 16 of the ring registers, 48.68 ps each with at least
+94.7 ps kept. At the top they are write-data registers of ports 0, 3, 4 and 7
+and ``u_sequencer.seq_apply[7]``, 105.62 to 118.25 ps each with at least
+60.9 ps kept.
+
+The ten largest changes of a stage's delay at SS, in ps, with the driver and
+its loads:
+
+========  =====================================  =====  =======  ======  ======
+Net       Driver, SDFHx1                         Loads  Without  With    Change
+========  =====================================  =====  =======  ======  ======
+_03967_   g_lane[2] ``held_odd[8]``              3      166.61   301.05  134.45
+_03958_   g_lane[1] ``held_odd[13]``             3      168.11   300.91  132.81
+_04128_   g_lane[14] ``held_odd[1]``             3      163.22   292.20  128.99
+_03951_   g_lane[1] ``held_odd[6]``              3      162.71   287.40  124.69
+_04328_   g_lane[12] ``held_even[5]``            4      160.22   282.19  121.97
+_03981_   g_lane[3] ``held_odd[8]``              3      153.24   274.37  121.13
+_03962_   g_lane[2] ``held_odd[3]``              3      156.68   275.72  119.05
+_04104_   g_lane[12] ``held_odd[5]``             4      153.19   269.81  116.61
+_03978_   g_lane[3] ``held_odd[5]``              3      154.84   271.36  116.52
+_04324_   g_lane[12] ``held_even[1]``            5      162.44   276.74  114.29
+========  =====================================  =====  =======  ======  ======
+
+At the top:
+
+=========  =====================================  =====  =======  ======  ======
+Net        Driver                                 Loads  Without  With    Change
+=========  =====================================  =====  =======  ======  ======
+net13674   INVx1 on the scan hop from             1      103.64   256.98  153.34
+           ``u_sum.data_in[312]``
+_06745_    ``u_port0.even_enable_q``, SDFHx1      3      158.89   306.60  147.72
+_05607_    ``u_port7.odd_address_q[2]``, SDFHx1   2      162.12   309.75  147.63
+_05282_    ``u_port6.data_q[201]``, SDFHx1        3      159.29   300.51  141.23
+_04810_    ``u_port5.even_address_q[3]``, SDFHx1  2      156.37   297.00  140.63
+_05020_    ``u_port5.data_q[207]``, SDFHx1        3      158.35   296.09  137.74
+_04291_    ``u_port3.data_q[14]``, SDFHx1         2      148.07   284.08  136.01
+_05062_    ``u_port5.data_q[249]``, SDFHx1        2      154.64   290.57  135.92
+net13693   BUFx3 on the scan hop from             1      123.63   259.04  135.41
+           ``u_sum.data_in[457]``
+_05190_    ``u_port6.data_q[109]``, SDFHx1        3      150.55   285.93  135.38
+=========  =====================================  =====  =======  ======  ======
+
+Nine of the tile's ten nets are those of release 1.0. At the top the largest
+changes are now on the memory ports' registers (write data, address and
+enable) and on two scan hops. The address-select gates of the baseline are gone from the
+list, because the critical input is now taken in each timing. At FF the
+largest changes at the top are 34.7 to 39.3 ps sooner, on INVx1 repeaters of
+the partial buses into ``u_sum.data_in``, and in the tile 22.8 to 26.5 ps, on
+AO21 gates, two holding registers and a repeater of the weight broadcast.
+
+Worst paths with coupling
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the top the worst setup path is a scan output, from ``u_tile5``'s
+``scan_out[2]`` to the port ``scan_out[22]``, through three buffers, against
+the output delay of 450 ps. It has +124.79 ps without coupling, so it loses
+118.88 ps::
+
+   Stage                       Load      Slew     Delay with coupling
+   u_tile5/scan_out[2]          7.32 fF   52.14   302.00
+   rebuffer16185, BUFx5        22.73 fF   58.56    72.30
+   rebuffer16186, BUFx3        26.51 fF  105.67   130.38
+   load_slew12467, BUFx3       10.22 fF   45.30   124.05
+   data arrival (ps)                             929.62
+   slack (ps)                                      5.91
+
+In the tile the worst setup path runs inside lane 1's apodizer, from
+``u_apodizer.low_product[5]`` to ``u_apodizer.partial[29]``, through a
+carry chain of 19 full adders on loads of 0.8 to 3.3 fF with no repeater. It
+has +41.19 ps without coupling and +2.49 ps with it.
+
+The worst hold path with coupling at the top is the sample input
+``in_data[62]`` through its port buffer, an AO32x1 and an HB2xp67 delay cell
+to ``u_input.head_data[62]`` (+21.58 ps without coupling, +6.00 ps with). In
+the tile it is the scan hop of release 1.0, from
+``g_lane[1].u_lane.held_odd[13]`` to ``u_ring_node.g_channel[5].register[17]``
+(+4.23 ps).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=========================================  ===========  ===========  ===========  ===========
+Figure                                     Tile, 1.0    Tile, 1.1    Top, 1.0     Top, 1.1
+=========================================  ===========  ===========  ===========  ===========
+setup at SS without coupling (ps)          +25.70       +39.09       +74.17       +101.72
+setup at SS with coupling (ps)             -47.06       +2.49        -236.47      +5.91
+setup endpoints under 0 with coupling      115          0            586          0
+largest loss of setup slack (ps)           208          188.16       466          375.90
+hold at FF without coupling (ps)           +10.66       +10.65       +7.90        +10.96
+hold at FF with coupling (ps)              +4.33        +4.23        +1.80        +6.00
+hold endpoints losing more than 5 ps       3,909        3,903        12,736       13,819
+hold cells of the final layout             .            .            7,471        2,831
+cells added by the flow                    .            none         18,421       12,630
+=========================================  ===========  ===========  ===========  ===========
+
+The top's cell counts come from ``make top-added-cells`` on each final
+layout. The tile added no cell in its repair round.
+
+Trials that failed
+~~~~~~~~~~~~~~~~~~
+
+The top took several trials. Unless the row says otherwise, each ran the
+whole top flow and was judged by the crosstalk check on its final layout.
+
+=========================================  ===========  ==========  ======  ======  =======================================
+Trial                                      Setup, SS,   Hold, FF,   Hold    Added   Outcome
+                                           coupled      coupled     cells   cells
+=========================================  ===========  ==========  ======  ======  =======================================
+coupling terms in the routed round only,   .            .           .       .       6,465 buffers inserted, 1,464 router
+on the released routed layout                                                       violations, stopped
+the same with buffering barred             -369.1 ps    .           .       .       3,477 cells resized, 30,336 nets
+                                                                                    rerouted, setup -128.4 ps without
+                                                                                    coupling, dropped
+twice the spacing on M4 to M7 for the      .            .           .       .       extraction stopped, dropped
+8,201 signal nets over 60 um
+coupled setup after global routing,        -39.5 ps     +1.4 ps     12,842  23,304  failed
+20 ps margin
+the same, 5 ps margin, no swaps of         -58.6 ps     +3.3 ps     12,302  .       failed
+threshold voltage
+the same, 50 ps margin, with the routed    +13.4 ps     +5.5 ps     12,929  23,391  passed, but 12,929 hold cells against
+round's coupled setup repair                                                        the target of 4,000
+with the hold changes (scan order, delay   -35.9 ps     -6.1 ps     4,289   14,972  22 setup failures, all but one on
+cells, SRAM lead of 110 ps)                                                         ports
+the same with an SRAM lead of 100 ps       -37.4 ps     -2.3 ps     3,545   .       failed
+port buffers and output-port nets kept     -50.8 ps     +9.6 ps     4,672   .       failed
+from hold repair
+hold repaired with the coupling terms,     -27.7 ps     +9.0 ps     5,701   .       failed
+3 ps margin
+outputs held to an 80 ps transition        +19.4 ps     +0.4 ps     3,398   13,875  passed, write bus 2,892 and partials
+                                                                                    3,227 repeaters
+the same with the estimates by rules and   -5.5 ps      -7.7 ps     4,727   .       failed, 3,521 write-bus repeaters
+the sum tree region
+the same with the sum tree region alone    -5.9 ps      +2.6 ps     4,116   .       failed
+the same with the estimates alone          +5.9 ps      -2.2 ps     2,074   .       3 hold endpoints under 0
+the same with the coupled hold repair in   +5.91 ps     +6.00 ps    2,831   12,630  release 1.1
+the routed round
+=========================================  ===========  ==========  ======  ======  =======================================
+
+Repair with the coupling terms only on the routed layout came too late. It
+buffered thousands of long nets that were already routed, and the router
+could not route the new cells (1,464 violations). Sizing alone, with
+buffering barred, broke the plain timing instead. Setup repair under coupling
+therefore moved to global routing, where new cells can still be routed. Its first
+trials kept the hold cells of release 1.0 and more, and the layout only came
+near the hold target with the hold changes of the floorplan document
+(sections Scan, Clock tree and Repair and routing). The ports then failed,
+which the transition limit on the outputs cured. The sum tree region of the
+bus trials failed the check in both combinations and was dropped, and the
+three hold endpoints of the estimates alone were repaired by the coupled hold
+repair in the routed round.
+
+The spacing trial applied a non-default rule of twice the spacing on M4 to M7
+to the 8,201 signal nets over 60 um. Global routing ended with 248 gcell edges
+over, and detailed routing took 17.5 minutes and reported no violation. The
+extractor then stopped on 58 nets whose metal touched that of another net.
+The fault lies between the router and the extractor and was not traced, so
+the trial was dropped and no figure with coupling exists for it.
+
+Not checked
+~~~~~~~~~~~
+
+The limits of the baseline stand: the top is timed with the tile's views, so
+coupling between the top's wires and a tile's own wires is not covered, and
+no other timer with coupling was run. Both levels pass by small margins
+(+2.49 and +5.91 ps of setup, +4.23 and +6.00 ps of hold), and every setup
+endpoint still loses more than 5 ps, so any later change of the layout must
+be checked again. The crosstalk targets run in ``make signoff``, and the
+clean sign-off run of revision f44044d gave the same four lines as above,
+``PASS: crosstalk-tile`` and ``PASS: crosstalk-top``.
