@@ -5,9 +5,9 @@ The slice ``grebe_bf`` is delivered as a hard macro of 496.368 x 310.230 um.
 The chip places four copies, one for each group of 64 subarray channels. Each
 copy is independent, and the copies share only the clock, the reset, the scan
 enable and the supplies. Every figure below is taken from the final layouts of
-both levels and from their sign-off runs in the clean sign-off run at
-revision 5285b09, whose run record is titled Clean sign-off from a fresh
-clone.
+both levels and from their sign-off runs in the clean sign-off run of
+release 1.1 at revision f44044d, and from ``make views`` of that revision
+(the run record Release 1.1 runs).
 
 Hand-off views
 --------------
@@ -75,13 +75,14 @@ pins balance them against one another.
 ============================================  ==========  ==========  ==========
 Figure                                        SS          TT          FF
 ============================================  ==========  ==========  ==========
-``clk`` pin capacitance (fF)                  4.14        4.23        4.37
-insertion in the view, minimum (ps)           321.4       248.9       207.8
-insertion in the view, maximum (ps)           462.1       356.1       295.5
-mean arrival at the top's registers (ps)      424.6       322.2       263.3
-top's registers, earliest to latest (ps)      407 to 440  308 to 337  251 to 279
-port registers, farthest from the mean (ps)   13.1        6.9         6.8
-tile's own mean insertion (ps)                167.5       125.9       102.2
+``clk`` pin capacitance (fF)                  8.27        8.36        8.50
+insertion in the view, minimum (ps)           302.7       233.9       194.9
+insertion in the view, maximum (ps)           476.0       362.7       298.4
+mean arrival at the top's registers (ps)      444.1       334.0       271.7
+top's registers, earliest to latest (ps)      422 to 469  318 to 359  259 to 297
+port registers from the mean, stage report    14.8        11.4        10.5
+(ps)
+tile's own mean insertion (ps)                167.6       125.9       102.1
 ============================================  ==========  ==========  ==========
 
 The view carries its insertion as the minimum and maximum clock tree paths of
@@ -90,9 +91,12 @@ figures hold for a rising edge at the smallest slew of the view's table. The
 pin capacitance, the insertion and the tile's insertion come from
 ``make views`` (``build/grebe_bf/views/integration.txt``), and the register
 arrivals from the top's stage report after its repair round, both on the final
-layout of the clean sign-off run. The tiles' registers are clocked to the
-top's mean within -3.9 to +17.4 ps at SS, as the floorplan document gives
-under Clock tree.
+layout of the clean sign-off run. The port registers' figure is the largest
+distance of a register on a port path from the mean arrival, as that stage
+report gives it at each corner. The sign-off command's clocks check measures
+the same distance its own way and reports 11.2 ps at the top. The tiles'
+registers are clocked to the top's mean within -19.6 to +21.1 ps at SS, as
+the floorplan document gives under Clock tree.
 
 The view writer forms each input's setup and hold from the paths that its
 own search finds, and it leaves out paths through an arc between two outputs
@@ -102,20 +106,24 @@ written view gave its setup 4.0 to 12.9 ps too small. ``make views``
 therefore times every input of the routed slice at each input-transition
 point of its tables, with the same libraries, parasitics and constraints as
 the view, and raises any table column that lies more than 0.5 ps below static
-timing, in every row; no value is lowered. In ``make views`` of the clean
-sign-off run at revision bf792af (the run record Release 1.0 runs), that
-raised the two setup tables of ``out_ready`` at each corner and nothing
-else:
+timing, in every row; no value is lowered. In ``make views`` of release 1.1
+(the run record Release 1.1 runs), that raised the setup tables of
+``out_ready`` and nothing else:
 
 ========  ==========  ==========  ==========
 Edge      SS          TT          FF
 ========  ==========  ==========  ==========
-rise      +12.95 ps   +8.14 ps    +4.79 ps
-fall      +4.20 ps    +5.67 ps    +4.05 ps
+rise      +11.51 ps   +1.29 ps    .
+fall      +4.76 ps    +5.16 ps    +3.46 ps
 ========  ==========  ==========  ==========
 
+The hold tables of ``out_ready`` lie above static timing of the layout by up
+to 8.5 ps at SS, 5.3 ps at TT and 3.8 ps at FF. They stay as written, so the
+views ask the hub to hold ``out_ready`` that much longer than the layout
+needs, and the views' own check fails on those four arcs.
+
 Every other point of every input's tables agreed with static timing within
-0.65 ps, the view being the larger at the worst point. The manifest gives the
+0.33 ps. The manifest gives the
 number of raised tables for each corner, and
 ``build/grebe_bf/views/arcs/CORNER.rpt`` lists them. The delivered views
 already carry the raised values. The tile's views, which the top's flow and
@@ -215,21 +223,22 @@ rising edge at the ``clk`` pin behind a ``BUFx4`` driver.
 ==================================================  ============  ============
 Figure                                              SS            FF
 ==================================================  ============  ============
-arrival on the worst setup path (ps)                1,959.0       1,001.8
-settling needed before a capture edge at ``clk``    1,745.1       815.1
+arrival on the worst setup path (ps)                1,691.2       867.3
+settling needed before a capture edge at ``clk``    1,501.4       683.4
 (ps)
-arrival on the worst hold path (ps)                 164.1         82.6
-hold slack if ``scan_en`` changes at an edge (ps)   -299.4        -212.7
+arrival on the worst hold path (ps)                 28.1          16.0
+hold slack if ``scan_en`` changes at an edge (ps)   -458.7        -285.1
 ==================================================  ============  ============
 
 The settling time is the period less the worst setup slack, so it counts the
-capture clock's insertion. The worst setup path at SS ends on a clock gate's
-enable in ``u_tile3``'s ring node, and the worst hold path on the scan enable
-of a sum-tree input register, which the tree clocks about 300 ps after the
-edge at the pin. ``scan_en`` must therefore be stable from 1.75 ns before each
-capture edge at the ``clk`` pin until 0.30 ns after it. In a
-10 ns shift cycle it can change at the falling edge of ``clk``. It cannot
-change between two edges 1 ns apart.
+capture clock's insertion. The worst setup path at SS ends on the scan enable
+of the clock gate of ``u_port2``'s write data, and at FF on a scan flop of
+``u_tile3``. The worst hold path ends at both corners on the scan enable of a
+sum-tree input register (``u_sum.data_in[46]``), which the tree clocks about
+460 ps after the edge at the pin at SS. ``scan_en`` must therefore be stable
+from 1.50 ns before each capture edge at the ``clk`` pin until 0.46 ns after
+it. In a 10 ns shift cycle it can change at the falling edge of ``clk``. It
+cannot change between two edges 1 ns apart.
 
 Power
 -----
@@ -253,25 +262,31 @@ on top.
 =====  =====  ============  ============
 Level  Limit  VDD           VSS
 =====  =====  ============  ============
-top    2.0%   1.21%         1.09%
+top    2.0%   1.49%         1.38%
 tile   1.0%   0.29%         0.30%
 =====  =====  ============  ============
 
-The sign-off run of the top reads 182.0 mW at TT on the workload at 1 GHz.
+The sign-off run of the top reads 181.3 mW at TT on the workload at 1 GHz
+(182.0 mW in release 1.0).
 Every SRAM is assumed to draw 3.5 mW, 56 mW in all, because the SRAM views are
 abstract and their Liberty is typical only. That estimate is counted in
 addition to the power tables of the SRAM's Liberty. The power view
-(``grebe_bf.power.txt``) gives the same groups.
+(``grebe_bf.power.txt``) gives the same groups. Beside them it gives the
+figure for the chip's power budget, the slice with every SRAM at the 3.5 mW
+estimate alone, which is the sign-off total less the SRAMs' Liberty power.
+In release 1.1 it is 134.0 mW, an estimate like the SRAM power it rests on.
 
 =========================================  =======
 Group                                      mW
 =========================================  =======
-tiles, 8.413 each from the tile's own run  67.3
+tiles, 8.421 each from the tile's own run  67.4
 SRAMs, estimate of 3.5 each                56.0
 SRAMs, from their Liberty tables           47.3
-top's own logic                            8.0
-clock buffers and gates of the top         3.4
-total                                      182.0
+top's own logic                            7.7
+clock buffers and gates of the top         3.0
+total                                      181.3
+chip's budget, SRAMs at the estimate       134.0
+alone (estimate, release 1.1)
 =========================================  =======
 
 Keep-outs
@@ -316,17 +331,19 @@ static drop           Static only, with ideal supplies at the pins. No dynamic d
 power                 The activity comes from a simulation without cell delays,
                       so glitch power is left out.
 tiles in timing       Sign-off timed the tiles by their Liberty views. A flat
-                      check with each tile's parasitics gave +25.7 ps of setup at
-                      SS and +4.8 ps of hold at FF.
+                      check with each tile's parasitics gave +39.1 ps of setup at
+                      SS and +10.7 ps of hold at FF.
 crosstalk             Sign-off timing has no coupling terms. The project's own
-                      check timed the final layouts of release 1.0 with the
-                      router's coupling terms, setup at SS and hold at FF. Setup
-                      fails with coupling, at -47.06 ps in the tile and
-                      -236.47 ps at the top (+25.70 and +74.17 ps without), on
-                      115 and 586 endpoints, mostly the top's write bus and the
-                      tile's lane registers. Hold passes at +4.33 and +1.80 ps
-                      (+10.66 and +7.90 ps without). Coupling inside the tiles
-                      was timed in the tile's run only.
+                      check timed the final layouts of release 1.1 (the build of
+                      revision f44044d) with the router's coupling terms, setup
+                      at SS and hold at FF. Both levels pass. Setup with
+                      coupling is +2.49 ps in the tile and +5.91 ps at the top
+                      (+39.09 and +101.72 ps without), and hold +4.23 and
+                      +6.00 ps (+10.65 and +10.96 ps without). Every setup
+                      endpoint loses more than 5 ps to coupling. Coupling inside
+                      the tiles was timed in the tile's run only, and coupling
+                      between the top's wires and a tile's own wires in
+                      neither.
 equivalence           Compared in function mode with the scan data held at 0. The
                       shift path was simulated on all 32 chains by the project's
                       scan shift check.

@@ -9,55 +9,156 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: release 1.0, at revision bf792af (tag `release-1.0`).** A fresh clone of that revision
-ran `make signoff` in one piece (SIGNOFF PASS for the tile,
-`signoff/grebe_tile.toml`, and for the top, `signoff/grebe_bf.toml`, with
-every own check passing), then `make views`, which built every hand-off view
-with its manifest and passed the views' own checks, and `make release`, which
-passed the release bars at both levels (SIGNOFF PASS grebe_tile: 28 passed;
-SIGNOFF PASS grebe_bf: 30 passed). Continuous integration passed on another
-fresh clone. The run record Release 1.0 runs gives the verdict lines, the
-manifest's checksums and what each step took. No limit stands open:
-`signoff/pending` holds no row. The RTL is frozen at revision f087a0c. The
-chip team's reference is the integration notes (`doc/integration.rst`).
+**Status: release 1.1, at revision f44044d (tag `release-1.1`).** A fresh
+clone of that revision ran `make signoff` in one piece (SIGNOFF PASS for the
+tile, `signoff/grebe_tile.toml`, and for the top, `signoff/grebe_bf.toml`,
+with every own check passing, the crosstalk check included), then `make views`
+and `make release`; the run record Release 1.1 runs gives their verdict lines.
+`make views` built every view but its own Liberty check of the top failed on
+the hold of `out_ready`, which the views give 3.8 to 8.5 ps larger than the
+layout (section Open items).
+Release 1.1 passes the crosstalk check at both levels, which release 1.0
+failed on setup, and cuts the top's hold cells and added cells (section
+Release 1.1 below). Release 1.0 stays buildable from its tag `release-1.0`
+(revision bf792af). No limit stands open: `signoff/pending` holds no row. The
+RTL is frozen at revision f087a0c, and the testbench is the one the locked
+limits hold. The chip team's reference is the integration notes
+(`doc/integration.rst`).
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` at bf792af, whose
-`--record` runs left `runs/signoff.csv` as the clean run at 5285b09 wrote it
-(the run records Release 1.0 runs and Clean sign-off from a fresh clone),
-unless the run column names a release or views step. The sign-off
-command's check that made a figure is named in the run column.
+Every figure comes from the clean `make signoff` at f44044d (the run record
+Release 1.1 runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
+run column names another step. The sign-off command's check that made a
+figure is named in the run column.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | `make signoff` |
 | release bars | SIGNOFF PASS with `--release` | PASS | PASS | `make release` |
-| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +31.2 ps | +86.9 ps | slack |
-| hold slack, FF | at least 0 | +10.3 ps | +8.6 ps | slack |
-| flat timing across the levels | at least 0 | | setup +25.7 ps, hold +4.8 ps | `make flat-timing` |
-| port registers from the mean clock arrival | at most 30 ps | 23.4 ps | 15.7 ps | clocks |
-| clock-pin slew, typical | at most 60 ps | 45.3 ps | 26.8 ps | clocks |
-| SLVT share of cells | at most 25% | 9.6% | 2.3% | floorplan check, final layouts |
+| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +42.2 ps | +120.1 ps | slack |
+| hold slack, FF | at least 0 | +10.3 ps | +10.3 ps | slack |
+| flat timing across the levels | at least 0 | | setup +39.1 ps, hold +10.7 ps | `make flat-timing` |
+| setup at SS and hold at FF with coupling between wires | at least 0 | setup +2.49 ps, hold +4.23 ps | setup +5.91 ps, hold +6.00 ps | `make crosstalk-tile`, `make crosstalk-top` |
+| port registers from the mean clock arrival, as the sign-off command's clocks check measures it, at the corner it reports | at most 30 ps | 23.3 ps | 11.2 ps | clocks |
+| clock-pin slew, typical | at most 60 ps | 45.3 ps | 28.3 ps | clocks |
+| SLVT share of cells | at most 25% | 10.2% | 11.3% | floorplan check, final layouts |
 | starting utilization | 58% tile, 52% top | 57.4% | 52.1% | floorplan check |
 | outline | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan check |
 | outline goal | 6,410 um2 tile, 154,000 um2 top | 6,408 um2 | 153,988 um2 | goals |
 | plain channels between tiles | at most 10 um | | 4.34 um in pairs, 7.9 um between rows | floorplan check |
-| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.30% | 1.21% | ir |
-| DRC, router markers | none beyond a stock block's | 0 | 0 | drc, routing |
+| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.30% | 1.49% | ir |
+| DRC, router markers | none beyond a stock block's | 0, in 36 of the tile's 70 windows | 0, in 320 of the top's 1,600 windows, with 144,420 markers of 14 stock rules not judged | drc, routing |
 | scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
 | bit-slice report | every lane register in its band | pass, 2,816 registers | pass, `u_tile0` to `u_tile7` | `make tile-bitslice-final`, `make top-bitslice` |
-| timing views against the routed layout | within 1% or 0.5 ps | pass, 84 arcs | pass, 108 arcs, `out_ready`'s setup tables raised by 4.04 to 12.95 ps to static timing | `make tile-liberty-check`, `make views` |
+| timing views against the routed layout | within 1% or 0.5 ps | pass, 84 arcs | FAIL, 104 of 108 arcs pass; `out_ready`'s hold is written 3.8 to 8.5 ps larger than static timing (pessimistic); its setup tables raised by 1.29 to 11.51 ps | `make tile-liberty-check`, `make views` |
 | line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
 | bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | mutants |
-| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,561 placed | 14,408 synthesized, 32,689 placed, 18,421 of them added by the flow | size, placement, `make top-added-cells` |
-| cells of the slice, placed | estimate 213,000 | | 229,177 (top and eight tiles) | placement |
-| power, workload, TT | | 8.4 mW | 182.0 mW, SRAMs at 3.5 mW each | power |
+| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,561 placed | 14,408 synthesized, 26,817 placed, 12,630 of them added by the flow | size, placement, `make top-added-cells` |
+| cells of the slice, placed | estimate 213,000 | | 223,305 (top and eight tiles) | placement |
+| power, workload, TT | | 8.4 mW | 181.3 mW, SRAMs at 3.5 mW each and by their Liberty tables; 134.0 mW with the SRAMs at the 3.5 mW estimate alone, the figure for the chip's budget (estimate) | power, power view |
 
 Timing rests on the SRAM's typical-only view derated by 10%, so the read
-paths, the SRAM power and the drop are estimates.
+paths, the SRAM power and the drop are estimates. A DRC run covers a sample
+of windows of each level, and the SRAMs in it are abstract views (the
+integration notes, section Sign-off coverage).
+
+The port-register row is the sign-off command's own measure. The port
+registers' distance from the mean that the floorplan document (section Clock
+tree) and the integration notes (section Clock) give comes from the flow's
+stage report after the repair round at SS, 14.8 ps at the top of release 1.1
+(13.1 ps in release 1.0). It is a different measure and is not judged
+against the limit.
+
+## Release 1.1
+
+Release 1.1 is revision f44044d (tag `release-1.1`). It passes the crosstalk check at both
+levels, which release 1.0 failed on setup, and cuts the top's hold cells and
+added cells. The RTL and the testbench are those of release 1.0.
+Figures of release 1.0 come from its clean sign-off run (the run record
+Release 1.0 runs), and those of release 1.1 from the clean `make signoff` of
+f44044d (the run record Release 1.1 runs), whose final layouts are byte for
+byte those of the last crosstalk trial.
+
+| Figure | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|
+| sign-off verdict, tile and top | PASS, PASS | PASS, PASS | clean `make signoff` |
+| setup slack, SS, tile and top | +31.2 ps, +86.9 ps | +42.2 ps, +120.1 ps | slack, clean `make signoff` |
+| hold slack, FF, tile and top | +10.3 ps, +8.6 ps | +10.3 ps, +10.3 ps | slack, clean `make signoff` |
+| tile setup at SS with coupling (without) | -47.06 ps (+25.70 ps) | +2.49 ps (+39.09 ps) | `make crosstalk-tile`, runs x1 and x2 |
+| tile hold at FF with coupling (without) | +4.33 ps (+10.66 ps) | +4.23 ps (+10.65 ps) | `make crosstalk-tile`, runs x1 and x2 |
+| top setup at SS with coupling (without) | -236.47 ps (+74.17 ps) | +5.91 ps (+101.72 ps) | `make crosstalk-top`, runs x1 and x2 |
+| top hold at FF with coupling (without) | +1.80 ps (+7.90 ps) | +6.00 ps (+10.96 ps) | `make crosstalk-top`, runs x1 and x2 |
+| top cells added by the flow | 18,421 (1,442.9 um2) | 12,630 (910.1 um2) | `make top-added-cells` |
+| top hold cells | 7,471 | 2,831 | `make top-added-cells` |
+| write-bus repeaters | 2,909 | 2,858 | `make top-added-cells` |
+| partial-bus repeaters | 3,849 | 3,216 | `make top-added-cells` |
+| top placed cells (taps and fill out) | 32,689 | 26,817 | `make top-added-cells` |
+| slice placed cells, top and eight tiles | 229,177 | 223,305 (tile 24,561) | placement |
+| top cell area | 4,642 um2 | 4,100.8 um2 | placement, clean `make signoff` |
+| top SLVT share of cells | 2.3% | 11.3% | floorplan check, final layouts |
+| SRAM leads, SS | 80.5 to 97.2 ps | 102.9 to 117.7 ps | `make sram-lead` |
+| SRAM leads, FF | 42.8 to 52.7 ps | 52.9 to 72.4 ps | `make sram-lead` |
+| port registers from the mean clock arrival, clocks check | 15.7 ps | 11.2 ps | clocks, clean `make signoff` |
+| static IR drop, top | 1.21% | 1.49% | ir, clean `make signoff` |
+| power, workload, TT | 182.0 mW | 181.3 mW | power, clean `make signoff` |
+| power for the chip's budget, SRAMs at 3.5 mW alone (estimate) | . | 134.0 mW | power view of `make views` |
+
+The tile keeps its release 1.0 count of 24,561 placed cells, since its
+repair round only resizes cells; the clean run's placement check gives it.
+
+| Target | Release 1.0 | Release 1.1 | Met |
+|---|---|---|---|
+| cells added by the flow at most 10,000 | 18,421 | 12,630 | no, the bus repeaters below |
+| hold cells at most 4,000 | 7,471 | 2,831 | yes |
+| write-bus repeaters at most 1,100 | 2,909 | 2,858 | no, after three attempts (best 2,198, with 1,505 gcell edges over) |
+| partial-bus repeaters at most 500 | 3,849 | 3,216 | no, after three attempts (best 2,984, with a region for the sum tree) |
+| slice at most 221,000 placed cells | 229,177 | 223,305 | no |
+| top cell area at most 4,180 um2 | 4,642 um2 | 4,100.8 um2 | yes |
+| power of no group higher than in release 1.0 | tiles 67.30, SRAMs by Liberty 47.3, top logic 8.0, clock 3.4 mW | tiles 67.37, SRAMs by Liberty 47.27, top logic 7.67, clock 3.00 mW | no: the tiles are 0.07 mW (0.1%) higher |
+| setup at SS and hold at FF with coupling at least 0, both levels | setup failed at both | +2.49 and +4.23 ps tile, +5.91 and +6.00 ps top | yes |
+| everything release 1.0 passed still passes | all pass | all pass but the views' Liberty check of the top (four hold arcs of `out_ready`, pessimistic) | no |
+
+The three attempts on the bus repeaters were wire estimates that follow
+extraction, a placement of the sum tree and of the write-bus registers, and
+stronger repeaters. Each missed. The repeaters are put in by the repair of
+the timing-driven global placement and by setup repair, and under the
+coupling terms the buses need them for delay, because a 256-bit bus whose
+bits all switch in one cycle loses about 70% of its wire delay to its
+neighbours. The run record Bus repeaters: estimates, placement and strength
+gives the trials.
+
+0. Testbench lock. The sign-off lock now holds `tb/`, `tests/cases/`,
+   `design.json`, `designs/grebe_tile.json` and both limits files, and
+   `signoff lock` passes with 23 locked files. Nothing changed in the bench.
+1. Crosstalk. The crosstalk check times each level's final layout with and
+   without the router's coupling terms and joins `make signoff` at both levels,
+   with its self-test. The tile repairs setup with the coupling terms in its
+   routed round, by sizing alone. The top repairs setup with them after global
+   routing and hold and setup with them in its routed round, and holds its
+   outputs to an 80 ps transition. Both levels pass (the run record Crosstalk
+   on the final layouts, section Release 1.1).
+2. Recovery. The top's scan segments are ordered by the clock tree, hold
+   repair takes the kit's RVT delay cells, and the SRAM clock leads its
+   registers by 110 ps at SS. With the repair against coupling, the hold cells
+   fell from 7,471 to 2,831 and the added cells from 18,421 to 12,630. The wire
+   estimates follow the platform's extraction rules, and `make top-estimates`
+   compares them with the extracted wires.
+3. Targets. The hold cells and the crosstalk check meet their targets. The
+   top's cell area meets its target too. The added cells, the bus repeaters
+   and the slice's cell count miss theirs, and so does the power by group by
+   0.07 mW: the tile's repair against coupling moved 210 cells to other
+   threshold voltages, which raised each tile from 8.413 to 8.421 mW.
+4. Smaller points. The power view gives the slice's power with every SRAM at
+   the 3.5 mW estimate alone, the figure for the chip's budget. The DRC row
+   above says what a run covers, and the port-register row names its measure.
+   The crosstalk check takes each stage's critical input in each timing and
+   stops on a SPEF that leaves more than 1% of the nets unannotated. The
+   coupling model is turned off without resetting the router's other
+   settings, so the top keeps its repair against crosstalk off. The pictures
+   are drawn by the flow from the layouts of the revision.
 
 ## Layout of the repository
 
@@ -94,6 +195,8 @@ sign-off.
 | `make views` | the hand-off views in `build/handoff/` with their manifest, the integration figures and the views' own checks |
 | `make release` | the sign-off command with the release bars, at the tile and then at the top |
 | `make top-added-cells` | the top's added cells by the net class they serve |
+| `make top-estimates` | the top's wire estimates of placement and global routing against the extracted wires, on 36 long nets |
+| `make crosstalk-tile`, `make crosstalk-top` | each level's final layout timed with and without the router's coupling terms, setup at SS and hold at FF |
 | `make checks-selftest` | every own check on a bad input, each of which must fail |
 | `make signoff` | every level from the sources to GDS, the sign-off command at each level, and the own checks |
 
@@ -106,6 +209,11 @@ which may be a link to a cache folder.
 
 ## Open items
 
+- `make views` of release 1.1 fails its Liberty check of the top on four arcs:
+  the hold of `out_ready`, written 6.8 and 8.5 ps (SS), 5.3 ps (TT) and
+  3.8 ps (FF) larger than static timing of the routed slice. The views are
+  pessimistic there; the correction only raises tables. The cause was not
+  traced, so the views of release 1.1 are not passed by their own check.
 - The view writer leaves out paths through an arc between two outputs of
   one cell (the kit's full adders time `SN` from `CON`), which made the
   written setup of `out_ready` 4.0 to 12.9 ps too small. `make views` raises
@@ -113,16 +221,31 @@ which may be a link to a cache folder.
   setup tables a corner needed it. The correction rests on the open static
   timer that the views' check also uses, and the check samples between table
   points so that it does not read the raised values back.
-- The sign-off command's lock check did not apply in the clean sign-off run
-  at bf792af, whose clone had no locked limits beside it; the release runs
-  compared the lock and passed it.
 - Six mutants survive, each with the reason no legal input shows it (the
   verification document, under Surviving mutants).
 - The SRAM's timing and power views are estimates: a typical-only Liberty
   derated by 10%, and 3.5 mW per SRAM.
 - The SS and FF parasitics come from the kit's one set of extraction rules,
   so the fast corner's hold uses the same wires as the slow one.
-- The cell counts are estimates of the requirements. The slice places
-  229,177 cells against about 213,000, with the top's write-bus and partial
-  nets buffered beyond their limits' need (the floorplan document, Cells
-  added to the top).
+- Targets of release 1.1 that stay open after three attempts each (section
+  Release 1.1, and the run record Bus repeaters: estimates, placement and
+  strength): the top's added cells (12,630 against at most 10,000), the
+  write-bus repeaters (2,858 against 1,100) and the partial-bus repeaters
+  (3,216 against 500), and with them the slice's placed cells (223,305
+  against 221,000). Under the coupling terms the buses need their repeaters
+  for delay, not for slew. The power by group misses by 0.07 mW in the tiles
+  (8.421 against 8.413 mW each), from the threshold voltages that the tile's
+  repair against coupling chose.
+- Crosstalk is judged by the project's own check on the router's coupling
+  model, since the sign-off command's timing has no coupling terms. At the
+  top the tiles are timed by their views, so coupling between the top's wires
+  and a tile's own wires is not covered. The slack with coupling is small:
+  +2.49 ps of setup in the tile and +5.91 ps at the top.
+- The top's tree stage reads -42.4 ps of setup on a partial bus in its stage
+  report where the flow's own repair of that stage ended at +86.0 ps; the two
+  estimates were not compared further (the floorplan document, Repair and
+  routing).
+- Twice the spacing on the long nets was tried against coupling and
+  dropped: the extraction stopped on 58 nets that touched another net's
+  metal although the router reported no violation (the run record Crosstalk
+  on the final layouts). The cause was not traced.
