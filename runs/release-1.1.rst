@@ -101,3 +101,15 @@ Checksums from the manifest::
    f828a3b2b14d40ed4e2fa928962315c3fe661a97917850a3bb2c72aada5c2655  grebe_bf_slow.lib
    c32db239a9dba0d8ba96ae3b1aa6489e5bc0c19dfa95c024489b5346424a1390  grebe_bf_fast.lib
    a9b0382dd29f4a9a8bc128c1ae0c86e35512ea28aac756b7d51b9cc4e2fe2f50  grebe_bf_typical.lib
+
+Release bars at f44044d
+-----------------------
+
+``make release THREADS=8`` took 72 minutes, beside the views for its first
+half::
+
+   SIGNOFF PASS grebe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS grebe_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs compared the lock and the record of the clean sign-off run and
+passed them.
