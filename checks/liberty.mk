@@ -26,7 +26,7 @@ LIBERTY_STA ?= sta
 LIBERTY_THREADS ?= 2
 LIBERTY_TIMEOUT ?= 1800
 # between two of the views' transition points (20 and 40 ps), so that a table column that the
-# flow raised to static timing of the layout is checked by interpolation, not read back
+# flow set to static timing of the layout is checked by interpolation, not read back
 LIBERTY_TRANSITION ?= 30
 LIBERTY_LOAD ?= 10
 

@@ -92,10 +92,11 @@ $(HANDOFF_WORK)/grebe_bf_%.lib: $(HANDOFF_TOP_FINAL)/grebe_bf.def $(HANDOFF_WORK
 # and that search leaves out arcs between two outputs of one cell (the kit's full adders time
 # SN from CON). Static timing of the routed level, in the same libraries, parasitics and
 # constraints, measures each input's checks at every constrained-transition point of its
-# tables, in four sessions a corner; a table column more than 0.5 ps below it is raised to it.
-# arcs/CORNER.rpt lists what was raised and how far the rest differ. The slice's hand-off views
-# are the raised ones. The tile's views, which the top's flow reads, are measured the same way
-# and only reported (arcs/CORNER.lib is the raised copy), as they are no hand-off view.
+# tables, in four sessions a corner; a table column more than 0.5 ps away from it is set to it,
+# raised or lowered: the writer's timer and the static timer also read some early gate arcs apart.
+# arcs/CORNER.rpt lists what was shifted and how far the rest differ. The slice's hand-off views
+# are the corrected ones. The tile's views, which the top's flow reads, are measured the same way
+# and only reported (arcs/CORNER.lib is the corrected copy), as they are no hand-off view.
 HANDOFF_ARC_CHUNKS := 0 1 2 3
 HANDOFF_STA ?= sta
 HANDOFF_ARC_TIMEOUT ?= 1800
@@ -130,7 +131,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(eval $(call view_arc_chunk,$(HANDOFF_ARCS),$(corner),$(chunk),$(HANDOFF_WORK)/grebe_bf_$(corner).lib,HANDOFF_LIBS_ORFS,$(HANDOFF_TOP_FINAL)/grebe_bf.v,grebe_bf,$(HANDOFF_WORK)/grebe_bf_$(corner).spef,$(HANDOFF_WORK)/grebe_bf.sdc))))
 $(foreach corner,$(TILE_VIEW_CORNERS),$(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(eval $(call view_arc_chunk,$(TILE_VIEW_ARCS),$(corner),$(chunk),$(TILE_VIEWS)/grebe_tile_$(corner).lib,TILE_ARC_LIBS_ORFS,$(HANDOFF_TILE_FINAL)/final.v,grebe_tile,$(TILE_VIEWS)/grebe_tile_$(corner).spef,$(TILE_VIEWS)/grebe_tile.sdc))))
 
-# the chunks of a corner as one file, then the raised view and its report
+# the chunks of a corner as one file, then the corrected view and its report
 view_arc_merge = { for chunk in $(HANDOFF_ARC_CHUNKS); do grep -v '^end ' $(1)/$(2).$$chunk.txt; done; \
 	  echo "end $$(cat $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(1)/$(2).$(chunk).txt) | \
 		awk '$$1 == "end" { total += $$2 } END { print total + 0 }')"; } > $(1)/$(2).txt
@@ -207,8 +208,8 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHE
 	  $(foreach file,$(filter %.gds %.lef %.v,$(HANDOFF_FILES)),echo "$(file): $(HANDOFF_NOTE_$(file))";) \
 	  $(foreach corner,$(HANDOFF_CORNERS),echo "grebe_bf_$(corner).lib: timing model at $(HANDOFF_CORNER_$(corner)), \
 		$(call handoff_nominal,grebe_bf_$(corner).lib,voltage) V, $(call handoff_nominal,grebe_bf_$(corner).lib,temperature) C, \
-		$$(sed -n 's/.*: \([0-9]* of [0-9]*\) input check tables raised.*/\1/p' $(HANDOFF_ARCS)/$(corner).rpt) input check tables \
-		raised to static timing of the layout";) \
+		$$(sed -n 's/.*: \([0-9]* of [0-9]*\) input check tables \(raised and [0-9]* lowered\) .*/\1 input check tables \2/p' \
+		$(HANDOFF_ARCS)/$(corner).rpt) to static timing of the layout";) \
 	  for level in grebe_bf grebe_tile; do \
 	    slow=$(call handoff_cap,$$level.slow.spef); fast=$(call handoff_cap,$$level.fast.spef); \
 	    echo "$$level.slow.spef: parasitics of $$level, extracted in the SS timing view's session, $$slow pF of wire"; \

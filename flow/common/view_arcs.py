@@ -6,10 +6,15 @@ from the input. Paths through an arc between two outputs of one cell (the kit's 
 time SN from CON) are not among them, so an input whose worst path takes such an arc gets a
 setup or hold that is too small. 'points' lists, for each input with check tables, the
 constrained-transition points of its tables; flow/common/view_arcs.tcl times the routed level
-at those points; 'correct' raises each table column whose first row (no clock transition, as
-in the session that wrote the view) lies more than the threshold below static timing, by that
-difference, in every row. Values are never lowered: a view that is more pessimistic than the
-layout stays so.
+at those points; where the first row of a table (no clock transition, as in the session that
+wrote the view) lies more than the threshold away from static timing at any point, 'correct'
+shifts each of its columns by the difference at that column, in every row.
+
+Columns are lowered as well as raised. The writer's timer is the place-and-route tool's, and
+the reference is the static timer that sign-off and the view checks use; on the top's out_ready
+the two read one early arc of a gate apart (an AO33x2 whose A1 and B1 share a net, 8 ps shorter
+in the writer's timer at SS with the same slew and load), so the written hold lay up to 8.3 ps
+above static timing of the layout. A view is meant to equal that timing, not to bound it.
 """
 import argparse
 import re
@@ -125,40 +130,46 @@ def correct(args):
     lines, templates, tables = parse(args.liberty)
     measured = read_measured(args.measured)
     report = []
-    raised = 0
+    raised = lowered = 0
     above = below = (0.0, None)
     for table in tables:
         _, columns = axes(templates, table["template"], args.liberty)
         values = table_values(lines, table)
         check = CHECKS[table["type"]]
-        shifts = []
+        differences = []
         for column, slew in enumerate(columns):
             entry = measured.get((table["pin"], slew))
             if entry is None:
                 sys.exit(f"FAIL: no static timing of {table['pin']} at {slew:g} ps")
             layout = entry[(check, table["edge"])]
-            shift = 0.0
-            if layout is not None and layout - values[0][column] > args.threshold:
-                shift = layout - values[0][column]
-            elif layout is not None:
+            differences.append(None if layout is None else layout - values[0][column])
+        # a table with any point beyond the threshold is set to static timing at every point, so
+        # that its columns keep their steps; the others stay as written
+        shifts = [0.0] * len(columns)
+        if any(difference is not None and abs(difference) > args.threshold for difference in differences):
+            shifts = [0.0 if difference is None else difference for difference in differences]
+        else:
+            for slew, difference in zip(columns, differences):
+                if difference is None:
+                    continue
                 place = f"{table['pin']} {table['type']} {table['edge']} at {slew:g} ps"
-                if layout - values[0][column] > above[0]:
-                    above = (layout - values[0][column], place)
-                if values[0][column] - layout > below[0]:
-                    below = (values[0][column] - layout, place)
-            shifts.append(shift)
+                if difference > above[0]:
+                    above = (difference, place)
+                if -difference > below[0]:
+                    below = (-difference, place)
         if any(shifts):
-            raised += 1
+            raised += any(shift > 0 for shift in shifts)
+            lowered += any(shift < 0 for shift in shifts)
             rows = [",".join(f"{value + shift:.2f}" for value, shift in zip(row, shifts)) for row in values]
             indent = re.match(r"\s*", lines[table["first"]]).group(0)
             lines[table["first"]:table["last"] + 1] = [indent + 'values("' + '",\\\n"'.join(rows) + '");\n'] + \
                 [""] * (table["last"] - table["first"])
-            report.append(f"{table['pin']} {table['type']} {table['edge']}_constraint raised by "
-                          + " ".join(f"{shift:.2f}" for shift in shifts)
+            report.append(f"{table['pin']} {table['type']} {table['edge']}_constraint shifted by "
+                          + " ".join(f"{shift:+.2f}" for shift in shifts)
                           + f" ps at {' '.join(f'{slew:g}' for slew in columns)} ps")
     open(args.out, "w").writelines(lines)
-    summary = f"{args.out}: {raised} of {len(tables)} input check tables raised to static timing of the layout " \
-              f"(threshold {args.threshold:g} ps)"
+    summary = f"{args.out}: {raised} of {len(tables)} input check tables raised and {lowered} lowered to static " \
+              f"timing of the layout (threshold {args.threshold:g} ps)"
     others = [f"at the points left as written, static timing lies at most {above[0]:.2f} ps above the view"
               + (f" ({above[1]})" if above[1] else ""),
               f"and at most {below[0]:.2f} ps below it" + (f" ({below[1]})" if below[1] else "")]
