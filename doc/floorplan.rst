@@ -627,7 +627,16 @@ stage. The tree stage's report finds its worst path on a partial bus, from
 ``u_tile4/part_data[63]`` to ``u_sum.data_in[543]`` through six INVx1 and
 INVx2 repeaters, where the flow's own repair of that stage ended at +86.0 ps
 of setup and +10.0 ps of hold on its estimate (``build/grebe_bf/cts/cts.log``).
-The two estimates were not compared further. At global route, repair added
+The two sessions estimate the repair's own nets apart. The first repeater's
+net, ``net9895``, runs 76 um between the same two pins in both; the tree
+stage's session, at the end of its repair, estimated 8.39 fF of wire on it
+and the path at +163.9 ps, and a new session on the saved database estimates
+16.78 fF by the extraction rules (13.56 fF with the top's own wire values)
+and the path at -42.4 ps, with two corners loaded as with three. Re-reading
+the rules in the new session changes nothing, so what the repair's session
+estimated its new nets from is not kept in the database. The tree stage's
+report therefore reads the repair's nets as a fresh session does. Global
+routing, which routes them, ended at +86.3 ps. At global route, repair added
 12 buffers for slew and load, inserted 422 and removed 334 for setup with the
 coupling terms and resized 5,696 cells, 2,793 of them to another threshold
 voltage, which took the SLVT share from 1.2% to 11.6%. It then added 1,207
@@ -768,8 +777,11 @@ Open items
   setup endpoint loses more than 5 ps to coupling.
 - The stage report of the clock-tree stage gives -42.4 ps of setup on a
   partial bus, where the flow's own repair of that stage ended at +86.0 ps on
-  its estimate (see `Repair and routing`_). The repair after global routing
-  meets it, and the two estimates were not compared.
+  its estimate (see `Repair and routing`_). The repair's session estimated the
+  nets it built at about half the wire load that a new session on the saved
+  database gives them (8.39 against 16.78 fF on a 76 um net); what the
+  repair's estimate rests on is not kept in the database and was not found.
+  The repair after global routing meets the path.
 - In the final layout three tiles' registers land more than 15 ps from the
   top's mean at SS (``u_tile0`` +21.1 ps, ``u_tile6`` +20.0 ps and
   ``u_tile3`` -19.6 ps). The clock pins of ``u_tile0`` and ``u_tile6`` are

@@ -42,4 +42,7 @@ b15    grebe_bf    ECO, final            +64.3   0        +5.1   4         .    
 b16    grebe_bf    ECO, final            +47.6   0        +13.4  4         .       .         bus repeaters sized after the tree, -323 ps
 b17    grebe_bf    ECO, final            +88.7   0        +9.0   4         0       4,645     bus repeaters sized before the tree, dropped
 x2     both        crosstalk check       +5.9    .        +6.0   .         .       .         release 1.1 with coupling, tile +2.5, +4.2
+p1     grebe_tile  ECO, power recovery   +3.2    0        +10.7  .         .       .         recovery on the tables, -173 ps with coupling (tile-power)
+p2     grebe_tile  ECO, final            +31.3   0        +10.3  .         0       .         slower flavours at 400 ps, 8.4088 mW, +0.1 ps coupled
+p3     grebe_tile  ECO                   +29.2   0        +10.3  .         0       .         as p2 with sizing alone, -7.4 ps with coupling
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

@@ -48,6 +48,16 @@ The partials are the worst class with any values (2.67 of the delay with the
 platform's values on the release 1.0 layout, 1.68 with the rules), because
 they run over the tiles on M7 with few neighbours.
 
+``make top-estimates`` times the saved database in a session of its own, as
+the stage reports do. The flow's repair estimates the nets that it builds in
+its own session, and on one such net of the release 1.1 build
+(``net9895``, the first repeater of ``u_tile4/part_data[63]``, 76 um) the
+tree stage's repair estimated 8.39 fF of wire where a new session on the
+saved database estimates 16.78 fF by the same rules. The comparison above
+therefore holds for the estimates of a new session, not for those of the
+repair's nets inside the stage that built them; those were not sampled
+further (the floorplan document, Repair and routing).
+
 With the estimates alone (b12), the repeaters did not fall: 3,022 on the
 write bus and 3,218 on the partials at global routing, against 2,919 and
 3,996 in release 1.0. Repair sized them down instead, to 340 and 140 of
