@@ -311,7 +311,8 @@ and then repaired for setup and hold once more after detailed placement.
 
 The cell counts, utilization, slack, congestion and clock figures of this
 document come from the build of release 1.1 at revision f44044d, from its
-stage reports and its final layout, unless a trial is named. The hold trial
+stage reports and its final layout, unless a trial is named; the release
+revision 4c22f1f rebuilds that layout byte for byte. The hold trial
 brought in the scan order of `Scan`_, the delay cells of `Repair and
 routing`_ and the SRAM lead of 110 ps, before the repair against coupling.
 The bus trials are those of the run record Bus repeaters: estimates,

@@ -6,8 +6,9 @@ The chip places four copies, one for each group of 64 subarray channels. Each
 copy is independent, and the copies share only the clock, the reset, the scan
 enable and the supplies. Every figure below is taken from the final layouts of
 both levels and from their sign-off runs in the clean sign-off run of
-release 1.1 at revision f44044d, and from ``make views`` of that revision
-(the run record Release 1.1 runs).
+release 1.1 at revision 4c22f1f, and from ``make views`` of that revision
+(the run record Release 1.1 runs). Its layouts are byte for byte those of
+the first release 1.1 candidate, f44044d.
 
 Hand-off views
 --------------
@@ -102,33 +103,38 @@ The view writer forms each input's setup and hold from the paths that its
 own search finds, and it leaves out paths through an arc between two outputs
 of one cell: the kit's full adders time ``SN`` from ``CON``. The worst path
 from ``out_ready`` takes such an arc in the output FIFO's count, so the
-written view gave its setup 4.0 to 12.9 ps too small. ``make views``
-therefore times every input of the routed slice at each input-transition
-point of its tables, with the same libraries, parasitics and constraints as
-the view, and raises any table column that lies more than 0.5 ps below static
-timing, in every row; no value is lowered. In ``make views`` of release 1.1
-(the run record Release 1.1 runs), that raised the setup tables of
-``out_ready`` and nothing else:
+written view gave its setup 4.0 to 12.9 ps too small. The writer's timer also
+reads one early arc on ``out_ready``'s hold path shorter than the open static
+timer that sign-off and the views' check use (an AO33x2 in the same count,
+8 ps at SS), so the written hold of ``out_ready`` lay up to 8.3 ps above
+static timing of the layout. ``make views`` therefore times every input of
+the routed slice at each input-transition point of its tables, with the same
+libraries, parasitics and constraints as the view, and where a table lies
+more than 0.5 ps away from static timing at any point it sets every column of
+that table to static timing, in every row, raising or lowering it. In ``make
+views`` of release 1.1 (the run record Release 1.1 runs) that changed the
+tables of ``out_ready``:
 
-========  ==========  ==========  ==========
-Edge      SS          TT          FF
-========  ==========  ==========  ==========
-rise      +11.51 ps   +1.29 ps    .
-fall      +4.76 ps    +5.16 ps    +3.46 ps
-========  ==========  ==========  ==========
+========================  ==================  ==========  ==========
+Table                     SS                  TT          FF
+========================  ==================  ==========  ==========
+setup, rising input       +11.51 ps           +1.29 ps    .
+setup, falling input      +4.76 ps            +5.16 ps    +3.46 ps
+hold, rising input        -6.58 to -6.91 ps   .           .
+hold, falling input       -8.31 ps            -5.17 ps    -3.67 ps
+========================  ==================  ==========  ==========
 
-The hold tables of ``out_ready`` lie above static timing of the layout by up
-to 8.5 ps at SS, 5.3 ps at TT and 3.8 ps at FF. They stay as written, so the
-views ask the hub to hold ``out_ready`` that much longer than the layout
-needs, and the views' own check fails on those four arcs.
-
-Every other point of every input's tables agreed with static timing within
-0.33 ps. The manifest gives the
-number of raised tables for each corner, and
+Each value is the shift at zero input transition; the others of a table
+differ from it by at most 0.33 ps. The correction also lowered the hold
+tables of some sample inputs (``in_data``) by 0.42 to 0.79 ps, 56 tables at
+SS and 24 at TT and none at FF, where static timing lay just over 0.5 ps
+below the view at some point. Every point of every table left as written
+agreed with static timing within 0.5 ps. The manifest
+gives the number of raised and lowered tables for each corner, and
 ``build/grebe_bf/views/arcs/CORNER.rpt`` lists them. The delivered views
-already carry the raised values. The tile's views, which the top's flow and
-the slice's views rest on, were measured the same way: no table fell short,
-and every point agreed within 0.15 ps.
+already carry the corrected values. The tile's views, which the top's flow and
+the slice's views rest on, were measured the same way: no table was off by
+more than 0.5 ps, and every point agreed within 0.15 ps.
 
 Reset
 -----
@@ -334,9 +340,9 @@ tiles in timing       Sign-off timed the tiles by their Liberty views. A flat
                       check with each tile's parasitics gave +39.1 ps of setup at
                       SS and +10.7 ps of hold at FF.
 crosstalk             Sign-off timing has no coupling terms. The project's own
-                      check timed the final layouts of release 1.1 (the build of
-                      revision f44044d) with the router's coupling terms, setup
-                      at SS and hold at FF. Both levels pass. Setup with
+                      check timed the final layouts of release 1.1 (the clean
+                      run of revision 4c22f1f) with the router's coupling
+                      terms, setup at SS and hold at FF. Both levels pass. Setup with
                       coupling is +2.49 ps in the tile and +5.91 ps at the top
                       (+39.09 and +101.72 ps without), and hold +4.23 and
                       +6.00 ps (+10.65 and +10.96 ps without). Every setup
@@ -353,8 +359,8 @@ Liberty views         ``make views`` compares each view's setup, hold and
                       clock-to-output arcs for one port of each class with
                       static timing of the routed slice at SS, TT and FF, at an
                       input transition of 30 ps, between two table points. All
-                      108 agree within 1% or 0.5 ps. The input tables are raised
-                      to static timing where the writer fell short (`Clock`_).
+                      108 agree within 1% or 0.5 ps. The input tables are set
+                      to static timing where the writer's differ (`Clock`_).
                       The arcs carry no derate, so the chip's own derate must
                       apply to them.
 ====================  ============================================================

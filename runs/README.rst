@@ -45,4 +45,6 @@ x2     both        crosstalk check       +5.9    .        +6.0   .         .    
 p1     grebe_tile  ECO, power recovery   +3.2    0        +10.7  .         .       .         recovery on the tables, -173 ps with coupling (tile-power)
 p2     grebe_tile  ECO, final            +31.3   0        +10.3  .         0       .         slower flavours at 400 ps, 8.4088 mW, +0.1 ps coupled
 p3     grebe_tile  ECO                   +29.2   0        +10.3  .         0       .         as p2 with sizing alone, -7.4 ps with coupling
+c6     both        clean make signoff    +120.1  0        +10.3  0         0       4,101     4c22f1f, identical DEFs, SIGNOFF PASS (release-1.1)
+c7     both        views, release bars   +120.1  0        +10.3  0         0       4,101     views pass with tables lowered too, release 1.1
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

@@ -9,17 +9,17 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: release 1.1, at revision f44044d (tag `release-1.1`).** A fresh
+**Status: release 1.1, at revision 4c22f1f (tag `release-1.1`).** A fresh
 clone of that revision ran `make signoff` in one piece (SIGNOFF PASS for the
 tile, `signoff/grebe_tile.toml`, and for the top, `signoff/grebe_bf.toml`,
-with every own check passing, the crosstalk check included), then `make views`
-and `make release`, which passed the release bars at both levels (SIGNOFF PASS
-grebe_tile: 28 passed; SIGNOFF PASS grebe_bf: 30 passed). Continuous
-integration passed on another fresh clone. The run record Release 1.1 runs
-gives the verdict lines.
-`make views` built every view but its own Liberty check of the top failed on
-the hold of `out_ready`, which the views give 3.8 to 8.5 ps larger than the
-layout (section Open items).
+with every own check passing, the crosstalk check included), then `make views`,
+whose checks all passed, and `make release`, which passed the release bars at
+both levels (SIGNOFF PASS grebe_tile: 28 passed; SIGNOFF PASS grebe_bf: 30
+passed). Continuous integration passed on another fresh clone. The run record
+Release 1.1 runs gives the verdict lines. Revision 4c22f1f builds the layouts
+of the first release 1.1 candidate, f44044d, byte for byte; it differs from
+it in the views' correction, which now lowers a table as well as raising one,
+so that the views' own check passes (section Release 1.1).
 Release 1.1 passes the crosstalk check at both levels, which release 1.0
 failed on setup, and cuts the top's hold cells and added cells (section
 Release 1.1 below). Release 1.0 stays buildable from its tag `release-1.0`
@@ -30,9 +30,10 @@ limits hold. The chip team's reference is the integration notes
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` at f44044d (the run record
-Release 1.1 runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
-run column names another step. The sign-off command's check that made a
+Every figure comes from the clean `make signoff` at 4c22f1f (the run record
+Release 1.1 runs), whose `--record` runs wrote `runs/signoff.csv` (the same
+figures as the clean run at f44044d), unless the run column names another
+step. The sign-off command's check that made a
 figure is named in the run column.
 
 | Target | Limit | Tile | Top | Run |
@@ -54,7 +55,7 @@ figure is named in the run column.
 | DRC, router markers | none beyond a stock block's | 0, in 36 of the tile's 70 windows | 0, in 320 of the top's 1,600 windows, with 144,420 markers of 14 stock rules not judged | drc, routing |
 | scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
 | bit-slice report | every lane register in its band | pass, 2,816 registers | pass, `u_tile0` to `u_tile7` | `make tile-bitslice-final`, `make top-bitslice` |
-| timing views against the routed layout | within 1% or 0.5 ps | pass, 84 arcs | FAIL, 104 of 108 arcs pass; `out_ready`'s hold is written 3.8 to 8.5 ps larger than static timing (pessimistic); its setup tables raised by 1.29 to 11.51 ps | `make tile-liberty-check`, `make views` |
+| timing views against the routed layout | within 1% or 0.5 ps | pass, 84 arcs | pass, 108 arcs; `out_ready`'s setup tables raised by 1.29 to 11.51 ps and its hold tables lowered by 3.67 to 8.31 ps to static timing | `make tile-liberty-check`, `make views` |
 | line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
 | bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
@@ -77,17 +78,26 @@ against the limit.
 
 ## Release 1.1
 
-Release 1.1 is revision f44044d (tag `release-1.1`). It passes the crosstalk check at both
+Release 1.1 is revision 4c22f1f (tag `release-1.1`). It passes the crosstalk check at both
 levels, which release 1.0 failed on setup, and cuts the top's hold cells and
 added cells. The RTL and the testbench are those of release 1.0.
 Figures of release 1.0 come from its clean sign-off run (the run record
 Release 1.0 runs), and those of release 1.1 from the clean `make signoff` of
-f44044d (the run record Release 1.1 runs), whose final layouts are byte for
-byte those of the last crosstalk trial.
+4c22f1f (the run record Release 1.1 runs), whose final layouts are byte for
+byte those of the first candidate f44044d and of the last crosstalk trial.
+The first candidate's views failed their own Liberty check on the hold of
+`out_ready`: the place-and-route tool's timer, which writes the views, times
+one early arc on that path (an AO33x2 in the output FIFO's count) 8 ps
+shorter than the open static timer that sign-off and the check use, so the
+written hold lay up to 8.3 ps above static timing of the layout. The views'
+correction, which had only raised tables, now sets any table more than
+0.5 ps away from static timing to it, raising or lowering, and the check
+passes on all 108 arcs.
 
 | Figure | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|
 | sign-off verdict, tile and top | PASS, PASS | PASS, PASS | clean `make signoff` |
+| timing views against the routed layout | pass, 108 arcs | pass, 108 arcs | `make views` |
 | setup slack, SS, tile and top | +31.2 ps, +86.9 ps | +42.2 ps, +120.1 ps | slack, clean `make signoff` |
 | hold slack, FF, tile and top | +10.3 ps, +8.6 ps | +10.3 ps, +10.3 ps | slack, clean `make signoff` |
 | tile setup at SS with coupling (without) | -47.06 ps (+25.70 ps) | +2.49 ps (+39.09 ps) | `make crosstalk-tile`, runs x1 and x2 |
@@ -120,9 +130,9 @@ repair round only resizes cells; the clean run's placement check gives it.
 | partial-bus repeaters at most 500 | 3,849 | 3,216 | no, after three attempts (best 2,984, with a region for the sum tree) |
 | slice at most 221,000 placed cells | 229,177 | 223,305 | no |
 | top cell area at most 4,180 um2 | 4,642 um2 | 4,100.8 um2 | yes |
-| power of no group higher than in release 1.0 | tiles 67.30, SRAMs by Liberty 47.3, top logic 8.0, clock 3.4 mW | tiles 67.37, SRAMs by Liberty 47.27, top logic 7.67, clock 3.00 mW | no: the tiles are 0.07 mW (0.1%) higher |
+| power of no group higher than in release 1.0 | tiles 67.30, SRAMs by Liberty 47.3, top logic 8.0, clock 3.4 mW | tiles 67.37, SRAMs by Liberty 47.27, top logic 7.67, clock 3.00 mW | no, after three attempts: the tiles are 0.07 mW (0.1%) higher (best in-target trial 8.4088 mW a tile, at 155 more cells a tile and +0.1 ps of coupled setup, not taken) |
 | setup at SS and hold at FF with coupling at least 0, both levels | setup failed at both | +2.49 and +4.23 ps tile, +5.91 and +6.00 ps top | yes |
-| everything release 1.0 passed still passes | all pass | all pass but the views' Liberty check of the top (four hold arcs of `out_ready`, pessimistic) | no |
+| everything release 1.0 passed still passes | all pass | all pass | yes |
 
 The three attempts on the bus repeaters were wire estimates that follow
 extraction, a placement of the sum tree and of the write-bus registers, and
@@ -150,10 +160,15 @@ gives the trials.
    estimates follow the platform's extraction rules, and `make top-estimates`
    compares them with the extracted wires.
 3. Targets. The hold cells and the crosstalk check meet their targets. The
-   top's cell area meets its target too. The added cells, the bus repeaters
+   top's cell area meets its target too, and everything release 1.0 passed
+   passes, the views' checks included. The added cells, the bus repeaters
    and the slice's cell count miss theirs, and so does the power by group by
    0.07 mW: the tile's repair against coupling moved 210 cells to other
-   threshold voltages, which raised each tile from 8.413 to 8.421 mW.
+   threshold voltages, which raised each tile from 8.413 to 8.421 mW. Three
+   attempts to win it back (the router's power recovery, slower flavours
+   ahead of the coupled repair, and the same by sizing alone) lost the
+   coupled setup or cost 1,240 cells in the slice (the run record Tile power:
+   threshold voltages under the coupling terms).
 4. Smaller points. The power view gives the slice's power with every SRAM at
    the 3.5 mW estimate alone, the figure for the chip's budget. The DRC row
    above says what a run covers, and the port-register row names its measure.
@@ -212,18 +227,17 @@ which may be a link to a cache folder.
 
 ## Open items
 
-- `make views` of release 1.1 fails its Liberty check of the top on four arcs:
-  the hold of `out_ready`, written 6.8 and 8.5 ps (SS), 5.3 ps (TT) and
-  3.8 ps (FF) larger than static timing of the routed slice. The views are
-  pessimistic there; the correction only raises tables. The cause was not
-  traced, so the views of release 1.1 are not passed by their own check.
 - The view writer leaves out paths through an arc between two outputs of
   one cell (the kit's full adders time `SN` from `CON`), which made the
-  written setup of `out_ready` 4.0 to 12.9 ps too small. `make views` raises
-  such tables to static timing of the routed slice; only `out_ready`'s two
-  setup tables a corner needed it. The correction rests on the open static
+  written setup of `out_ready` 4.0 to 12.9 ps too small, and its timer reads
+  one early arc on `out_ready`'s hold path 8 ps shorter than the open static
+  timer, which made the written hold up to 8.3 ps too large. `make views`
+  sets such tables to static timing of the routed slice, raising or
+  lowering them; `out_ready`'s tables and some sample inputs' hold tables
+  (by at most 0.79 ps) needed it. The correction rests on the open static
   timer that the views' check also uses, and the check samples between table
-  points so that it does not read the raised values back.
+  points so that it does not read the corrected values back. Why the two
+  timers differ on that arc was not traced.
 - Six mutants survive, each with the reason no legal input shows it (the
   verification document, under Surviving mutants).
 - The SRAM's timing and power views are estimates: a typical-only Liberty
@@ -238,16 +252,21 @@ which may be a link to a cache folder.
   against 221,000). Under the coupling terms the buses need their repeaters
   for delay, not for slew. The power by group misses by 0.07 mW in the tiles
   (8.421 against 8.413 mW each), from the threshold voltages that the tile's
-  repair against coupling chose.
+  repair against coupling chose; three attempts are in the run record Tile
+  power: threshold voltages under the coupling terms.
 - Crosstalk is judged by the project's own check on the router's coupling
   model, since the sign-off command's timing has no coupling terms. At the
   top the tiles are timed by their views, so coupling between the top's wires
   and a tile's own wires is not covered. The slack with coupling is small:
   +2.49 ps of setup in the tile and +5.91 ps at the top.
 - The top's tree stage reads -42.4 ps of setup on a partial bus in its stage
-  report where the flow's own repair of that stage ended at +86.0 ps; the two
-  estimates were not compared further (the floorplan document, Repair and
-  routing).
+  report where the flow's own repair of that stage ended at +86.0 ps. The
+  repair's session estimates the nets that it built at about half the load
+  that a new session on the saved database gives them (8.39 against 16.78 fF
+  on a 76 um net); what its estimate rests on is not kept in the database
+  and was not found (the floorplan document, Repair and routing). The
+  estimate check compares a new session's estimates with extraction, not
+  those of the repair's own session.
 - Twice the spacing on the long nets was tried against coupling and
   dropped: the extraction stopped on 58 nets that touched another net's
   metal although the router reported no violation (the run record Crosstalk
