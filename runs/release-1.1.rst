@@ -88,7 +88,14 @@ structure records (compared record by record, 11,608,256 records)::
 Release bars at 4c22f1f
 -----------------------
 
-RELEASE_LINES
+``make release THREADS=8`` took 68 minutes, beside the views for its first
+28::
+
+   SIGNOFF PASS grebe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS grebe_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs compared the lock (3 of 3 items) and the record of the clean
+sign-off run (16 of 16 items) and passed them.
 
 First candidate: f44044d
 ------------------------
