@@ -89,7 +89,7 @@ Release bars at 4c22f1f
 -----------------------
 
 ``make release THREADS=8`` took 68 minutes, beside the views for its first
-28::
+28 minutes::
 
    SIGNOFF PASS grebe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS grebe_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
