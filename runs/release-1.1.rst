@@ -97,6 +97,17 @@ Release bars at 4c22f1f
 Both runs compared the lock (3 of 3 items) and the record of the clean
 sign-off run (16 of 16 items) and passed them.
 
+Continuous integration
+----------------------
+
+``bash .ci/run`` with an empty ``HOME`` on a fresh clone of d440dcf, the
+revision that carries these documents but this paragraph, took 10 minutes::
+
+   pass signoff-function-bf (323 s)
+   pass signoff-early-tile (81 s)
+   pass signoff-early-bf (65 s)
+   ci: 10 passed, 0 failed
+
 First candidate: f44044d
 ------------------------
 
