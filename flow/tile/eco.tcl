@@ -38,15 +38,38 @@ proc snapshot {block} {
   return $state
 }
 
+# both modes hold scan_en by case analysis, and the timer then gives its tree no slew; sign-off
+# judges that tree's slew and capacitance all the same, so they are counted and repaired with
+# scan_en free
+proc with_scan_enable_free {body} {
+  set port [get_ports $::env(SCAN_ENABLE_PORT)]
+  unset_case_analysis $port
+  set result [uplevel 1 $body]
+  set_case_analysis 0 $port
+  return $result
+}
+
+proc limit_line {report label} {
+  with_scan_enable_free {
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+  }
+  set line [format "%s: %d pins over the slew limit, %d over the capacitance limit" $label $slews $caps]
+  puts $report $line
+  puts $line
+  expr {$slews + $caps}
+}
+
 extract [file rootname $::env(ECO_DATABASE)]_before.spef
 lassign [slack_line $report "routed, extracted"] setup hold
+set over_limits [limit_line $report "routed, extracted"]
 crosstalk_terms_on
 lassign [slack_line $report "routed, extracted, with coupling"] coupled_setup coupled_hold
 crosstalk_terms_off
 set setup_aim $::env(SETUP_SLACK_MARGIN)
 set hold_aim $::env(HOLD_SLACK_MARGIN)
 set coupled_setup_aim $::env(COUPLED_SETUP_MARGIN)
-if {$coupled_setup >= $coupled_setup_aim && $hold >= $hold_aim} {
+if {$coupled_setup >= $coupled_setup_aim && $hold >= $hold_aim && $over_limits == 0} {
   puts $report "no repair needed"
   close $report
   write_db $::env(ECO_DATABASE)
@@ -68,6 +91,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $coupled_setup_aim} {
   repair_timing -setup -setup_margin $coupled_setup_aim -repair_tns 100 -verbose
 }
 crosstalk_terms_off
+if {$over_limits > 0} {
+  with_scan_enable_free {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  }
+}
 detailed_placement
 
 # nets whose pins were added, resized or moved lose their wires and are routed again
@@ -107,4 +135,5 @@ slack_line $report "after the round, extracted"
 crosstalk_terms_on
 slack_line $report "after the round, extracted, with coupling"
 crosstalk_terms_off
+limit_line $report "after the round, extracted"
 close $report

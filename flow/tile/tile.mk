@@ -16,17 +16,20 @@ TILE_RESULTS := $(TILE_ORFS_HOME)/results/asap7/grebe_tile/base
 TILE_AREA_MK := $(abspath $(TILE_BUILD)/floorplan/area.mk)
 TILE_LEFS = $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TILE_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 
-# the platform sets DONT_USE_CELLS itself, so the flop without a scan twin is kept out here
+# the platform sets DONT_USE_CELLS itself, so the flop without a scan twin is kept out here.
+# The scan flops (SDFH) may be resized: the holding registers drive their long nets at slews
+# that the coupling terms slow by up to 130 ps.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*
 TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TILE_FLOW_DIR)/config.mk WORK_HOME=$(TILE_ORFS_HOME) \
 	TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_SDC=$(abspath $(TILE_SDC)) \
 	TILE_AREA_MK=$(TILE_AREA_MK) TILE_FLOW_DIR=$(TILE_FLOW_DIR) \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(TILE_CORES) \
-	DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
+	DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 $(eval $(call stamp_rule,tile-netlist,$(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.py))
 $(call stamp,tile-netlist): $(TILE_NETLIST) $(TILE_SDC)
-$(eval $(call stamp_rule,tile-floorplan,flow/tile/config.mk flow/tile/lanes.tcl flow/tile/pins.tcl \
+$(eval $(call stamp_rule,tile-floorplan,flow/tile/config.mk flow/tile/tile.mk flow/tile/lanes.tcl flow/tile/pins.tcl \
 	flow/tile/regions.tcl flow/tile/post_floorplan.tcl flow/tile/pdn.tcl flow/common/scan_swap.tcl flow/common/abstract.tcl))
 $(eval $(call stamp_rule,tile-place,flow/tile/first_place.tcl flow/common/scan_stitch.tcl \
 	flow/tile/outputs.tcl flow/common/picture.tcl))
@@ -100,7 +103,7 @@ TILE_STAGE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/stage_report.tc
 	TILE_SDC=$(abspath $(TILE_SDC)) COMMON_DIR=$(TILE_COMMON_DIR) CORNERS='slow typical fast'
 
 $(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/tile/wire_rc.tcl flow/tile/pre_cts.tcl flow/tile/post_cts.tcl))
-$(eval $(call stamp_rule,tile-route,flow/tile/route.mk))
+$(eval $(call stamp_rule,tile-route,flow/tile/route.mk flow/common/grt_repair.tcl tools/crosstalk_model.tcl))
 include flow/tile/eco.mk
 $(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl flow/tile/eco.mk flow/tile/router_markers.tcl tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,tile-report,flow/tile/stage_report.tcl flow/common/stage_parasitics.tcl))

@@ -97,7 +97,7 @@ TOP_STAGE_ORFS = $(TOP_ORFS) TILE_INSERTION="$(TILE_INSERTION)" \
 
 $(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
 	flow/top/arrivals.tcl flow/top/scan_order.tcl flow/top/bus_figures.tcl $(PNR_HOLD_HOOK)))
-$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/top/grt_repair.tcl \
+$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/common/grt_repair.tcl \
 	tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco.mk tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/top/bus_figures.tcl flow/common/stage_parasitics.tcl \

@@ -9,7 +9,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 crosstalk_terms_on
-repair_timing -setup -setup_margin $::env(COUPLED_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(GRT_COUPLED_SETUP_MARGIN) -repair_tns 100 -verbose
 crosstalk_terms_off
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 global_route -start_incremental
