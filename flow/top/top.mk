@@ -90,16 +90,19 @@ TILE_INSERTION = $(foreach corner,slow fast typical,$(corner) \
 # platform bars them with every other *xp* cell, so the others are barred here by name.
 TOP_XP_CELLS := $(filter-out HB% FILLER%,$(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_R$$/\1/p' \
 	$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef))
-TOP_STAGE_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) HB*_ASAP7_75t_L HB*_ASAP7_75t_SL SDF* ICG*
+# The scan flops (SDFH) may be resized: the weakest drive their long nets at slews that the
+# coupling terms slow by up to 150 ps.
+TOP_STAGE_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) HB*_ASAP7_75t_L HB*_ASAP7_75t_SL SDFL* ICG*
 TOP_STAGE_ORFS = $(TOP_ORFS) TILE_INSERTION="$(TILE_INSERTION)" \
 	TILE_TYPICAL_LIB=$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib) \
 	DONT_USE_CELLS='$(TOP_STAGE_DONT_USE)' PNR_HOLD_HOOK=$(PNR_HOLD_HOOK)
 
-$(eval $(call stamp_rule,top-cts,flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+$(eval $(call stamp_rule,top-cts,flow/top/top.mk flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
 	flow/top/arrivals.tcl flow/top/scan_order.tcl flow/top/bus_figures.tcl $(PNR_HOLD_HOOK)))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/common/grt_repair.tcl \
 	tools/crosstalk_model.tcl))
-$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco.mk tools/crosstalk_model.tcl))
+$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco_coupled.tcl flow/top/eco_procs.tcl flow/top/eco.mk \
+	tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/top/bus_figures.tcl flow/common/stage_parasitics.tcl \
 	flow/top/arrivals.tcl))
 
@@ -146,12 +149,21 @@ top-cts: $(TOP_BUILD)/cts/stage.rpt
 top-grt: $(TOP_BUILD)/grt/stage.rpt
 top-route: $(TOP_BUILD)/route/stage.rpt
 
-# one repair round on the routed and extracted database
+# one repair round on the routed and extracted database at both corners, then one with the
+# coupling terms in a session of each corner: hold at FF first, then setup and hold at SS
 $(TOP_BUILD)/eco/grebe_bf.odb: $(TOP_BUILD)/route/grebe_bf.odb $(call stamp,top-eco)
 	@mkdir -p $(@D)
-	ROUTED_DATABASE=$(abspath $<) ECO_DATABASE=$(abspath $@) REPORT=$(abspath $(@D)/eco.rpt) \
-		$(TOP_STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl > $(@D)/eco.log 2>&1 \
-		|| { rm -f $@; tail -20 $(@D)/eco.log; exit 1; }
+	@rm -f $@
+	ROUTED_DATABASE=$(abspath $<) ECO_DATABASE=$(abspath $(@D)/plain.odb) REPORT=$(abspath $(@D)/plain.rpt) \
+		$(TOP_STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl > $(@D)/plain.log 2>&1 \
+		|| { tail -20 $(@D)/plain.log; exit 1; }
+	ROUTED_DATABASE=$(abspath $(@D)/plain.odb) ECO_DATABASE=$(abspath $(@D)/fast.odb) REPORT=$(abspath $(@D)/fast.rpt) \
+		$(TOP_STAGE_ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/top/eco_coupled.tcl > $(@D)/fast.log 2>&1 \
+		|| { tail -20 $(@D)/fast.log; exit 1; }
+	ROUTED_DATABASE=$(abspath $(@D)/fast.odb) ECO_DATABASE=$(abspath $@) REPORT=$(abspath $(@D)/slow.rpt) \
+		$(TOP_STAGE_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/top/eco_coupled.tcl > $(@D)/slow.log 2>&1 \
+		|| { rm -f $@; tail -20 $(@D)/slow.log; exit 1; }
+	cat $(@D)/plain.rpt $(@D)/fast.rpt $(@D)/slow.rpt > $(@D)/eco.rpt
 	cp $(TOP_BUILD)/route/grebe_bf.sdc $(@D)/grebe_bf.sdc
 	@cat $(@D)/eco.rpt
 
