@@ -13,3 +13,6 @@ PNR_HOLD_HOOK ?= $(abspath tools/hold_cells.tcl)
 
 # coupling model of the crosstalk check and of the repair rounds on routed layouts
 export CROSSTALK_MODEL ?= $(abspath tools/crosstalk_model.tcl)
+
+# the same model with its coupling switch at 0, a bad input of the crosstalk check's self-test
+CROSSTALK_MODEL_WITHOUT_TERMS = sed 's/-crosstalk_terms 1/-crosstalk_terms 0/' $(1)
