@@ -1,8 +1,9 @@
 # clock tree
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/wire_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# every level above the leaves at double spacing, as in the tile
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
-	-max_sink_slew 70
+	-max_sink_slew 70 -apply_ndr full
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
