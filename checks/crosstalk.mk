@@ -12,19 +12,26 @@ CROSSTALK_TOP_DB ?= $(TOP_FINAL_RESULTS)/6_final.odb
 CROSSTALK_TOP_SPEF ?= $(TOP_FINAL_RESULTS)/6_final.spef
 CROSSTALK_TOP_SDC ?= $(TOP_SDC)
 CROSSTALK_TOP_STAMP ?= crosstalk-top
-CROSSTALK_CORNERS ?= slow fast
+CROSSTALK_REPORTS ?= setup_slow hold_slow hold_fast
 CROSSTALK_THREADS ?= 2
 CROSSTALK_SCRIPT := flow/common/crosstalk.tcl
+CROSSTALK_LIMITS_FILE := $(abspath $(lastword $(MAKEFILE_LIST)))
+
+# limits; the check compares the values it is given with these lines and fails where they differ
+CROSSTALK_LIMIT := 0
+CROSSTALK_LOSS := 5
+CROSSTALK_UNANNOTATED := 1
 
 # the top is timed with the tile's views, so they count among its inputs
 CROSSTALK_TILE_INPUTS = $(CROSSTALK_TILE_DB) $(CROSSTALK_TILE_SPEF) $(CROSSTALK_TILE_SDC)
 CROSSTALK_TOP_INPUTS = $(CROSSTALK_TOP_DB) $(CROSSTALK_TOP_SPEF) $(CROSSTALK_TOP_SDC) $(TILE_LIB) $(TILE_FAST_LIB)
 
-$(eval $(call stamp_rule,$(CROSSTALK_TILE_STAMP),$(wildcard $(CROSSTALK_TILE_INPUTS)) $(CROSSTALK_SCRIPT) $(CROSSTALK_MODEL)))
-$(eval $(call stamp_rule,$(CROSSTALK_TOP_STAMP),$(wildcard $(CROSSTALK_TOP_INPUTS)) $(CROSSTALK_SCRIPT) $(CROSSTALK_MODEL)))
+$(eval $(call stamp_rule,$(CROSSTALK_TILE_STAMP),$(wildcard $(CROSSTALK_TILE_INPUTS)) $(CROSSTALK_SCRIPT) $(CROSSTALK_MODEL) $(CROSSTALK_LIMITS_FILE)))
+$(eval $(call stamp_rule,$(CROSSTALK_TOP_STAMP),$(wildcard $(CROSSTALK_TOP_INPUTS)) $(CROSSTALK_SCRIPT) $(CROSSTALK_MODEL) $(CROSSTALK_LIMITS_FILE)))
 
-# setup at SS, hold at FF
-crosstalk_check = $(if $(filter slow,$(1)),setup,hold)
+# reports are named by check and corner (setup_slow)
+crosstalk_check = $(firstword $(subst _, ,$(1)))
+crosstalk_corner = $(lastword $(subst _, ,$(1)))
 
 crosstalk_verdict = '^\(PASS\|FAIL\): crosstalk '
 
@@ -38,7 +45,9 @@ define crosstalk_run
 		if [ -n "$$missing" ]; then echo "FAIL: crosstalk $(2) $*, missing:$$missing"; exit 1; fi
 	@CROSSTALK_DB=$(abspath $(word 1,$(3))) CROSSTALK_SPEF=$(abspath $(word 2,$(3))) CROSSTALK_SDC=$(abspath $(word 3,$(3))) \
 		CROSSTALK_CHECK=$(call crosstalk_check,$*) CROSSTALK_MODEL=$(abspath $(CROSSTALK_MODEL)) CROSSTALK_REPORT=$(abspath $(1)) \
-		$(4) NUM_CORES=$(CROSSTALK_THREADS) CORNERS=$* RUN_LOG_NAME_STEM=crosstalk_$* \
+		CROSSTALK_LIMITS_FILE=$(CROSSTALK_LIMITS_FILE) CROSSTALK_LIMIT=$(CROSSTALK_LIMIT) CROSSTALK_LOSS=$(CROSSTALK_LOSS) \
+		CROSSTALK_UNANNOTATED=$(CROSSTALK_UNANNOTATED) \
+		$(4) NUM_CORES=$(CROSSTALK_THREADS) CORNERS=$(call crosstalk_corner,$*) RUN_LOG_NAME_STEM=crosstalk_$* \
 		run RUN_SCRIPT=$(abspath $(CROSSTALK_SCRIPT)) > $(basename $(1)).log 2>&1; \
 		status=$$?; \
 		if ! test -f $(1) || ! tail -n 1 $(1) | grep -q $(crosstalk_verdict); then \
@@ -60,41 +69,59 @@ crosstalk_judge = failed=0; for report in $(1); do \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL: $(2)"; exit 1; fi; echo "PASS: $(2)"
 
-crosstalk-tile: $(foreach corner,$(CROSSTALK_CORNERS),$(CROSSTALK_TILE_DIR)/$(corner).rpt)
+crosstalk-tile: $(foreach report,$(CROSSTALK_REPORTS),$(CROSSTALK_TILE_DIR)/$(report).rpt)
 	@$(call crosstalk_judge,$^,crosstalk-tile)
 
-crosstalk-top: $(foreach corner,$(CROSSTALK_CORNERS),$(CROSSTALK_TOP_DIR)/$(corner).rpt)
+crosstalk-top: $(foreach report,$(CROSSTALK_REPORTS),$(CROSSTALK_TOP_DIR)/$(report).rpt)
 	@$(call crosstalk_judge,$^,crosstalk-top)
 
-# bad inputs: the final tile under its function constraints at a clock period of 800 ps, which
-# leaves setup at SS far below zero with or without coupling, and the final tile without its
-# parasitics. Each runs afresh at SS only, in a folder and stamp of its own, so the reports of
-# the level stay as they are.
+# bad inputs, each timed afresh for setup at SS on the final tile, in a folder and stamp of its own:
+#   coupling  the setup uncertainty raised until the slack without coupling is 1 ps above the
+#             limit, so that only coupling can fail the check
+#   spef      the final SPEF without every 25th net's parasitics (4% of the nets)
+#   switch    the coupling model with its switch at 0
+#   limits    a slack limit set from outside
 CROSSTALK_BAD ?= $(BUILD)/checks/bad/crosstalk
-CROSSTALK_SHORT_PERIOD ?= 800
+CROSSTALK_BAD_CASES := coupling spef switch limits
 
-crosstalk-selftest:
+crosstalk-selftest: $(CROSSTALK_TILE_DIR)/setup_slow.rpt
 	@rm -rf $(CROSSTALK_BAD)
 	@mkdir -p $(CROSSTALK_BAD)
-	@sed 's/^\(create_clock -name clk -period\) 1000 /\1 $(CROSSTALK_SHORT_PERIOD) /' constraints/grebe_tile.func.sdc \
-		> $(CROSSTALK_BAD)/short_period.sdc
-	@cmp -s constraints/grebe_tile.func.sdc $(CROSSTALK_BAD)/short_period.sdc \
-		&& { echo "FAIL: crosstalk-selftest, no 1000 ps clk period to shorten"; exit 1; } || true
+	@plain=$$(sed -n 's/^worst slack without coupling: *\(-*[0-9.]*\) ps$$/\1/p' $<); \
+	test -n "$$plain" || { echo "FAIL: crosstalk-selftest, no slack without coupling in $<"; exit 1; }; \
+	awk -v raise=$$(awk "BEGIN { print $$plain - $(CROSSTALK_LIMIT) - 1 }") \
+		'$$1 == "set_clock_uncertainty" && $$2 == "-setup" { $$3 = $$3 + raise } { print }' \
+		$(CROSSTALK_TILE_SDC) > $(CROSSTALK_BAD)/one_ps.sdc
+	@cmp -s $(CROSSTALK_TILE_SDC) $(CROSSTALK_BAD)/one_ps.sdc \
+		&& { echo "FAIL: crosstalk-selftest, no setup uncertainty to raise"; exit 1; } || true
+	@awk '/^\*D_NET/ { nets++; drop = (nets % 25 == 0) } !drop { print } /^\*END/ { drop = 0 }' \
+		$(CROSSTALK_TILE_SPEF) > $(CROSSTALK_BAD)/cut.spef
+	@$(call CROSSTALK_MODEL_WITHOUT_TERMS,$(CROSSTALK_MODEL)) > $(CROSSTALK_BAD)/switch_off.tcl
+	@cmp -s $(CROSSTALK_MODEL) $(CROSSTALK_BAD)/switch_off.tcl \
+		&& { echo "FAIL: crosstalk-selftest, no coupling switch in the model"; exit 1; } || true
 	@failed=0; \
-	for case in short_period no_spef; do \
-		if [ $$case = short_period ]; then inputs="CROSSTALK_TILE_SDC=$(CROSSTALK_BAD)/short_period.sdc"; \
-			evidence=$(CROSSTALK_BAD)/$$case/slow.rpt; reason="^FAIL: crosstalk setup at slow, worst slack -[0-9.]* ps with coupling"; \
-		else inputs="CROSSTALK_TILE_SPEF=$(CROSSTALK_BAD)/no_spef/missing.spef"; \
-			evidence=$(CROSSTALK_BAD)/$$case.log; reason="^FAIL: crosstalk grebe_tile slow, missing: .*/missing.spef$$"; fi; \
+	for case in $(CROSSTALK_BAD_CASES); do \
+		head="^FAIL: crosstalk setup at slow"; \
+		case $$case in \
+		coupling) inputs="CROSSTALK_TILE_SDC=$(CROSSTALK_BAD)/one_ps.sdc"; \
+			reason="$$head (slack with coupling under the limit), worst slack -[0-9.]* ps with coupling (\(0\.99\|1\.00\|1\.01\) ps without)";; \
+		spef) inputs="CROSSTALK_TILE_SPEF=$(CROSSTALK_BAD)/cut.spef"; \
+			reason="$$head ([0-9]* of [0-9]* nets without parasitics)";; \
+		switch) inputs="CROSSTALK_MODEL=$(abspath $(CROSSTALK_BAD))/switch_off.tcl"; \
+			reason="$$head (no endpoint loses slack with coupling), worst slack \([0-9.]*\) ps with coupling (\1 ps without)";; \
+		limits) inputs="CROSSTALK_LIMIT=-1000"; \
+			reason="$$head (CROSSTALK_LIMIT -1000 differs from the committed $(CROSSTALK_LIMIT))";; \
+		esac; \
+		evidence=$(CROSSTALK_BAD)/$$case/setup_slow.rpt; \
 		if $(MAKE) --no-print-directory crosstalk-tile $$inputs CROSSTALK_TILE_DIR=$(CROSSTALK_BAD)/$$case \
-			CROSSTALK_TILE_STAMP=crosstalk-selftest-$$case CROSSTALK_CORNERS=slow > $(CROSSTALK_BAD)/$$case.log 2>&1; then \
+			CROSSTALK_TILE_STAMP=crosstalk-selftest-$$case CROSSTALK_REPORTS=setup_slow > $(CROSSTALK_BAD)/$$case.log 2>&1; then \
 			echo "selftest: crosstalk-tile passed on the $$case input"; failed=1; \
-		elif ! grep -q "$$reason" $$evidence 2>/dev/null; then \
+		elif ! tail -n 1 $$evidence 2>/dev/null | grep -q "$$reason"; then \
 			tail -n 3 $(CROSSTALK_BAD)/$$case.log; \
 			echo "selftest: crosstalk-tile failed on the $$case input, but not for the reason it must"; failed=1; \
 		else \
-			echo "selftest: crosstalk-tile failed on the $$case input as it must:"; grep -m 1 "$$reason" $$evidence; \
+			echo "selftest: crosstalk-tile failed on the $$case input as it must:"; tail -n 1 $$evidence; \
 		fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL: crosstalk-selftest"; exit 1; fi; \
-	echo "PASS: crosstalk-selftest, the check failed on both bad inputs"
+	echo "PASS: crosstalk-selftest, the check failed on all four bad inputs, each for its own reason"
