@@ -24,7 +24,8 @@ set outside [at_mean_arrival clk]
 # sram read data, west
 set read_data [get_ports {rd_data_even[*] rd_data_odd[*]}]
 set_input_delay {*}$outside -max 240 $read_data
-set_input_delay {*}$outside -min 100 $read_data
+# min covers an SRAM clock lead of up to 142.7 ps at SS (constraints document, section Read data)
+set_input_delay {*}$outside -min 30 $read_data
 
 # sequencer, ring, reset and scan inputs, south
 set registered_inputs [get_ports {rst_n tile_id[*] seq_run seq_start seq_block[*] seq_apply
