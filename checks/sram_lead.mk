@@ -13,18 +13,25 @@ sram-lead: $(SRAM_LEAD_REPORT)
 	tail -n 1 $(SRAM_LEAD_DIR)/sram_lead.log | grep -q '^FAIL' || echo "FAIL: sram-lead, exit $$status"; \
 	exit 1
 
-# bad inputs: SRAM 0 even clocked 2 ps ahead of its registers at the slow corner, and the section left out
+# bad inputs: SRAM 0 even leading its registers by 2 ps at the fast corner and by 200 ps at the slow one, and the section left out
 sram-lead-selftest: $(SRAM_LEAD_REPORT)
 	@mkdir -p $(SRAM_LEAD_BAD)
 	@test -f $(SRAM_LEAD_REPORT) || { echo "FAIL: sram-lead-selftest, no $(SRAM_LEAD_REPORT)"; exit 1; }
-	@awk '!moved && $$1 == "SRAM" && $$2 == 0 && $$3 == "even" { moved = 1; \
+	@awk '$$1 == "fast:" { fast = 1 } fast && !moved && $$1 == "SRAM" && $$2 == 0 && $$3 == "even" { moved = 1; \
 		printf "  SRAM 0 even clock %7.1f ps, memory-port registers %7.1f ps, lead %5.1f ps\n", $$9 - 2, $$9, 2; next } { print }' \
 		$(SRAM_LEAD_REPORT) > $(SRAM_LEAD_BAD)/late.rpt
+	@awk '!moved && $$1 == "SRAM" && $$2 == 0 && $$3 == "even" { moved = 1; \
+		printf "  SRAM 0 even clock %7.1f ps, memory-port registers %7.1f ps, lead %5.1f ps\n", $$9 - 200, $$9, 200; next } { print }' \
+		$(SRAM_LEAD_REPORT) > $(SRAM_LEAD_BAD)/early.rpt
 	@sed '/^== clock arrivals/,/^== /{/^== summary/!d}' $(SRAM_LEAD_REPORT) > $(SRAM_LEAD_BAD)/no_section.rpt
 	@cmp -s $(SRAM_LEAD_REPORT) $(SRAM_LEAD_BAD)/late.rpt && { echo "FAIL: sram-lead-selftest, no SRAM 0 even line to move"; exit 1; } || true
 	@failed=0; \
-	for case in late no_section; do \
-		if [ $$case = late ]; then reason="^slow SRAM 0 even lead 2.0 ps below"; else reason="no clock arrivals section"; fi; \
+	for case in late early no_section; do \
+		case $$case in \
+			late) reason="^fast SRAM 0 even lead 2.0 ps below" ;; \
+			early) reason="^slow SRAM 0 even lead 200.0 ps above" ;; \
+			*) reason="no clock arrivals section" ;; \
+		esac; \
 		if $(PYTHON) checks/sram_lead.py $(SRAM_LEAD_BAD)/$$case.rpt > $(SRAM_LEAD_BAD)/$$case.log 2>&1; then \
 			echo "selftest: sram-lead passed on the $$case input"; failed=1; \
 		elif ! grep -q "$$reason" $(SRAM_LEAD_BAD)/$$case.log; then \
@@ -35,7 +42,7 @@ sram-lead-selftest: $(SRAM_LEAD_REPORT)
 		fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "FAIL: sram-lead-selftest"; exit 1; fi; \
-	echo "PASS: sram-lead-selftest, the check failed on both bad inputs"
+	echo "PASS: sram-lead-selftest, the check failed on all three bad inputs"
 
 # every SRAM clock pin reached from clk through buffers and inverters, never below a clock gate
 SRAM_CLOCK_NETLIST ?= $(BUILD)/grebe_bf/final/grebe_bf.v

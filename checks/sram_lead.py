@@ -2,11 +2,13 @@ import argparse
 import re
 import sys
 
-# band of the SRAM clock lead over the memory-port registers, from static timing of the signed-off top
-SLOW_LEAD_MIN = 6.0  # hold at the SRAM inputs at SS fails below a 5.2 ps lead (SRAM 5 odd addr_in)
-SLOW_LEAD_MAX = 154.0  # hold of the read data at the tiles at SS fails above a 154.4 ps lead (SRAM 2 odd)
-FAST_LEAD_MIN = 31.0  # hold at the SRAM inputs at FF fails below a 30.2 ps lead (SRAM 3 even we_in)
-FAST_LEAD_MAX = 160.0  # hold of the read data at the tiles at FF fails above a 160.1 ps lead (SRAM 2 odd)
+# band of the SRAM clock lead over the memory-port registers, from static timing of the layout of release 1.2.
+# The upper ends are set by the tile's read-data budget of 30 ps (flat timing), which is tighter than the top's
+# hold against the tile's views (171.9 ps at SS, 175.2 ps at FF).
+SLOW_LEAD_MIN = 0.0  # hold at the SRAM inputs at SS sets no lower end above zero (-12.0 ps, SRAM 3 odd ce_in)
+SLOW_LEAD_MAX = 154.0  # the read word reaches u_tile2 before its 30 ps budget above a 154.9 ps lead (SRAM 2 even)
+FAST_LEAD_MIN = 30.0  # hold at the SRAM inputs at FF fails below a 29.9 ps lead (SRAM 3 odd ce_in)
+FAST_LEAD_MAX = 156.0  # the read word reaches u_tile2 before its 30 ps budget above a 156.4 ps lead (SRAM 2 even)
 BANDS = {"slow": (SLOW_LEAD_MIN, SLOW_LEAD_MAX), "fast": (FAST_LEAD_MIN, FAST_LEAD_MAX)}
 PORTS = 8
 

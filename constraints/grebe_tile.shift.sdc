@@ -24,7 +24,7 @@ set outside [at_mean_arrival clk]
 # sram read data, west
 set read_data [get_ports {rd_data_even[*] rd_data_odd[*]}]
 set_input_delay {*}$outside -max 2400 $read_data
-# min covers an SRAM clock lead of up to 142.7 ps at SS (constraints document, section Read data)
+# min covers an SRAM clock lead of up to 154.9 ps at SS (constraints document, section Read data)
 set_input_delay {*}$outside -min 30 $read_data
 
 # sequencer, ring, reset and scan inputs, south

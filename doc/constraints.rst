@@ -102,21 +102,67 @@ Read data
 ~~~~~~~~~
 
 ``rd_data_even`` and ``rd_data_odd`` go straight into the holding registers,
-so their budget is fixed by the SRAM. The SRAM is clocked about 80 ps before
-the registers, its access is budgeted at 305 ps at SS, and its output runs up
-to 80 um to the tile's west edge.
+so their budget is fixed by the SRAM and by its clock lead. The top's
+clock-tree stage aims to clock each SRAM pair 110 ps (at SS) ahead of its
+memory-port registers (floorplan document, section Clock tree). The tile's
+registers are clocked apart from those registers, so a read word leads the
+tile by the SRAM's lead plus the distance between the two on the top's tree.
+The SRAM's access is budgeted at 305 ps at SS, and its output runs up to
+80 um to the tile's west edge.
 
 ==============  ====================  =====================================  ========
 Delay           Arrival               Arithmetic                             Budget
 ==============  ====================  =====================================  ========
-max             240 ps                -80 + 305 + 15                         240 ps
-min             116 ps                -80 + 218 x 0.90                       100 ps
+max             250 ps                -70.1 + 305 + 15                       240 ps
+min             25.4 ps               51.6 - (159.5 - 133.3)                 30 ps
 ==============  ====================  =====================================  ========
 
-The minimum takes the typical access with the SRAM's 10% early derate, which
-applies at every corner because the SRAM has no other view. The 16 ps between
-arrival and budget allow the SRAM clock to lead by up to 96 ps. The tile has
-970 - 240 = 730 ps from its pins to the holding registers.
+The figures of the table are those of the layout of release 1.2, from the
+release 1.2 layout's flow run, at SS. The maximum takes the smallest lead over
+a tile's registers, 70.1 ps from SRAM 7 even to ``u_tile7``, whose registers
+are clocked 44.1 ps before those of ``u_port7`` (the top's stage report after
+the repair round). It lies 10 ps over the budget. Static timing takes the
+access as 218 x 1.10 = 240 ps, not 305 ps, and gives the read paths of that
+layout at least 618.5 ps of setup slack at the tile pins.
+
+The minimum is set by the largest lead. The SRAM has only a typical view, so
+its access is 218 x 0.90 = 196.2 ps at every corner, while the lead is largest
+at SS. The earliest read word was measured by static timing of the same
+layouts with both levels linked flat, each tile with the parasitics of its
+timing views. For each holding register it is given as the input delay at
+which the tile's own hold check reports the slack of the flat timing, so that
+it can be compared with the budget directly, and the lowest over an SRAM's
+registers is kept.
+
+======  =================  ============  ============================  ====================
+Corner  Leads built        Lead covered  Earliest read word            At the covered lead
+======  =================  ============  ============================  ====================
+SS      110.8 to 134.5 ps  159.5 ps      51.0 ps at a 134.5 ps lead    25.4 ps
+FF      59.7 to 78.2 ps    103.2 ps      108.3 ps at a 78.2 ps lead    83.2 ps
+======  =================  ============  ============================  ====================
+
+The leads built are those that ``make sram-lead`` reads from the stage report.
+The earliest read word is that of SRAM 2 odd into ``u_tile2`` at both
+corners. Its lead over the tile's registers is 6.6 ps more than over the
+port's registers at SS, and the sum 196.2 - 134.5 - 6.6 = 55.1 ps comes
+within 4.1 ps of the flat timing, which also derates the clock paths that the
+two do not share.
+
+The budget of 30 ps was first derived on the leads of release 1.1 (102.9 to
+117.7 ps at SS), with a margin of 25 ps over the highest lead, and it is kept
+for release 1.2. On the release 1.2 layout it lets SRAM 2 even lead by up to
+154.9 ps at SS and 156.4 ps at FF, so the margin over the highest lead built
+is 20.4 ps at SS and 78.2 ps at FF, and it still takes in the 140.6 ps that the
+global-route stage of the hold trial reached (floorplan document, section
+Clock tree). The last column of the table moves each SRAM's earliest read word
+by the rise of its lead to the highest lead plus 25 ps and keeps the
+earliest, that of SRAM 2 even (51.6 - 26.2 ps at SS, 109.4 - 26.2 ps at FF):
+a full 25 ps margin would take a budget of 25 ps.
+These leads set the upper end of the band that ``make sram-lead`` holds every
+SRAM to (verification document, section SRAM clock and gate-level
+simulation).
+
+The tile has 970 - 240 = 730 ps from its pins to the holding registers.
 
 Resulting budgets
 ~~~~~~~~~~~~~~~~~
@@ -129,7 +175,7 @@ scale with the period. Tile ports have the same drivers and loads as the top's.
 Ports                                        Edge    func          shift
                                                      (min, max)    (max)
 ===========================================  ======  ============  ===========
-``rd_data_even``, ``rd_data_odd``            west    100, 240 ps   2400 ps
+``rd_data_even``, ``rd_data_odd``            west    30, 240 ps    2400 ps
 ``rst_n``, ``tile_id``, ``seq_*``,           south   0, 670 ps     6700 ps
 ``ring_in_*``, ``scan_en``, ``scan_in``
 ``rd_enable``, ``rd_addr_even``,             west    0, 670 ps     6700 ps

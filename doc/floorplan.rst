@@ -498,11 +498,11 @@ with them the targets of the others.
 The lead is set by hold at both ends. The SRAM inputs need 50 ps of hold at
 every corner, which the lead gives them without buffers, and the read data
 must not race into the tiles, which bounds the lead from above (the band of
-the verification document, section SRAM clock and gate-level simulation, 6 to
-154 ps at SS and 31 to 160 ps at FF). FF sets the lower end, where the cells
-are fast and the hold time is not. In the hold trial the lead was swept at
-the clock-tree stage, with the rest of the flow as it was before the scan
-order and the delay cells. The leads are those of the stage report after the
+the verification document, section SRAM clock and gate-level simulation, 0 to
+154 ps at SS and 30 to 156 ps at FF on the layout of release 1.2). FF sets
+the lower end, where the cells are fast and the hold time is not. In the hold
+trial the lead was swept at the clock-tree stage, with the rest of the flow as
+it was before the scan order and the delay cells. The leads are those of the stage report after the
 tree's repair, and the hold buffers are those that its repair put on the SRAM
 inputs and on the read data.
 
@@ -525,11 +525,14 @@ with 120 ps and put 450 hold buffers on the read data, against 140.6 ps and
 none with 110 ps. The lead is therefore 110 ps. In that trial the pair of
 ``u_port7`` stayed at about 80 ps at SS (40 ps at FF) whatever the setting,
 since no tap within twice the reach arrived early enough. In the final layout
-of release 1.1 the pairs lead by 102.9 to 117.7 ps at SS, 36 ps under the
-upper end, and by 52.9 to 72.4 ps at FF.
+of release 1.1 the pairs lead by 102.9 to 117.7 ps at SS and by 52.9 to
+72.4 ps at FF. In the layout of release 1.2 they lead by 110.8 to 134.5 ps at
+SS and by 59.7 to 78.2 ps at FF. The highest of these lies 19.5 ps under the
+upper end at SS, where the tile's read-data budget asks for a margin of 25 ps
+(constraints document, section Read data).
 
-The arrivals of the final layout, routed and extracted, come from the clock
-arrivals of the top's stage report after the repair round
+The arrivals of the final layout of release 1.1, routed and extracted, come
+from the clock arrivals of the top's stage report after the repair round
 (``build/grebe_bf/eco/stage.rpt``):
 
 ===========================================  ===================  ===================  ===================

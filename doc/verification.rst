@@ -193,24 +193,39 @@ zero-delay model nor a missing timing arc. It is caught by the equivalence
 check, which must run on every final layout together with the gate-level
 simulation.
 
-The lead that the design relies on is bounded by hold alone. Taken from the
-static timing of the signed-off layout, with each SRAM's slack moved by the
-change of its lead, the band is as follows. It was derived on the layout of
-release 1.0 and is kept for release 1.1, whose leads the last column gives.
+The lead that the design relies on is bounded by hold alone. The band below
+was derived on the layout of release 1.2, as built by the release 1.2
+layout's flow run. Its lower ends come from static timing of the top against
+the tile's views at SS and FF, with each SRAM's slack moved by the change of
+its lead. Its upper ends come from the tile's read-data budget of 30 ps (constraints
+document, section Read data), with each SRAM's earliest read word from static
+timing of both levels linked flat.
 
 ======  ===========  ====================================  ============  ==========================================  =================
 Corner  Lowest lead  Set by                                Highest lead  Set by                                      Leads, release
-                                                                                                                     1.1
+                                                                                                                     1.2
 ======  ===========  ====================================  ============  ==========================================  =================
-SS      6 ps         hold at SRAM 5 odd ``addr_in``,       154 ps        hold of SRAM 2 odd's read data at           102.9 to 117.7 ps
-                     88.9 ps of slack at a 94.1 ps lead                  ``u_tile2``, 62.9 ps at a 91.5 ps lead
-FF      31 ps        hold at SRAM 3 even ``we_in``,        160 ps        the same path, 113.4 ps at a 46.7 ps lead   52.9 to 72.4 ps
-                     16.2 ps of slack at a 46.4 ps lead
+SS      0 ps         hold at SRAM 3 odd ``ce_in``,         154 ps        SRAM 2 even's read word at ``u_tile2``,     110.8 to 134.5 ps
+                     140.0 ps of slack at a 128.0 ps                     51.6 ps against the 30 ps budget at a
+                     lead, sets none above zero                          133.3 ps lead
+FF      30 ps        the same pin, 42.1 ps of slack at a   156 ps        the same read word, 109.4 ps at a 77.0 ps   59.7 to 78.2 ps
+                     72.0 ps lead                                        lead
 ======  ===========  ====================================  ============  ==========================================  =================
 
+The top's hold against the tile's views would allow more, 171.9 ps at SS and
+175.2 ps at FF (SRAM 2 odd's read data at ``u_tile2``, 37.4 ps of slack at a
+134.5 ps lead and 97.0 ps at a 78.2 ps lead). Those ends count the hold slack
+inside the present tile layout, which changes whenever the tile is built
+again, while the budget holds for every tile layout. The lower end at FF lies
+29.7 ps under the lowest lead built (SRAM 6 even, 59.7 ps), and the upper end
+at SS 19.5 ps over the highest (SRAM 2 odd, 134.5 ps). The lower ends of
+release 1.1, 16 ps at SS and 48 ps at FF, came from the hold slack of that
+layout at the SRAM inputs and do not carry over to a new tree.
+
 Setup leaves far more room. The register-to-SRAM paths at SS allow a lead of
-414 ps (SRAM 5 odd ``wd_in``, 320.3 ps of slack), and the read paths at SS,
-with at least 477.1 ps of slack, set no lower end above zero.
+444 ps (SRAM 2 even ``wd_in``, 310.8 ps of slack at a 133.3 ps lead), and the
+read paths at SS, with at least 618.5 ps of slack at the tile pins, set no
+lower end above zero.
 
 ``make sram-lead`` holds every SRAM to this band. It reads the clock arrivals
 section of the stage report after the last repair (``eco/stage.rpt``) at the
@@ -218,21 +233,24 @@ slow and fast corners, and it fails when a lead lies outside the band, when
 an SRAM has no line, or when a line of the section does not parse. A lead is
 the mean clock arrival at the pair's memory-port registers less the arrival
 at the SRAM's clock pin. The signed-off layout of release 1.0 had leads of
-80.5 to 97.2 ps at SS and 42.8 to 52.7 ps at FF. On the build of release 1.1
-at revision f44044d (``make sram-lead THREADS=2 TOP_CORES=2``) it prints::
+80.5 to 97.2 ps at SS and 42.8 to 52.7 ps at FF. On the stage report of the
+release 1.2 layout's flow run it prints::
 
-   slow: 16 SRAM leads from 102.9 to 117.7 ps, band 6 to 154 ps
-   fast: 16 SRAM leads from 52.9 to 72.4 ps, band 31 to 160 ps
+   slow: 16 SRAM leads from 110.8 to 134.5 ps, band 0 to 154 ps
+   fast: 16 SRAM leads from 59.7 to 78.2 ps, band 30 to 156 ps
    PASS: sram-lead, every SRAM leads its memory-port registers within the band at slow and fast (build/grebe_bf/eco/stage.rpt)
 
-It also fails on the clock arrivals of both reproduced taps, written by the
-same report procedure. A tap below a clock gate that happened to land within
-the band would pass it, so the gating has a check of its own. The tap search
-of the top's clock-tree stage takes no tap below a clock gate, and the stage
-stops with an error if a hung buffer ends up below one. ``make sram-clock``
-reads the final netlist and requires every SRAM clock pin to be reached from
-``clk`` through buffers and inverters alone. It fails on a copy of the final
-netlist with ``sram_0_clock_buffer`` moved below ``u_port0.u_data_gate``.
+``make sram-lead-selftest`` feeds it the same report with SRAM 0 even leading
+by 2 ps at FF and by 200 ps at SS, and with the section left out, and it fails
+on each for its own reason. It also fails on the clock arrivals of both
+reproduced taps, written by the same report procedure. A tap below a clock
+gate that happened to land within the band would pass it, so the gating has a
+check of its own. The tap search of the top's clock-tree stage takes no tap
+below a clock gate, and the stage stops with an error if a hung buffer ends
+up below one. ``make sram-clock`` reads the final netlist and requires every
+SRAM clock pin to be reached from ``clk`` through buffers and inverters
+alone. It fails on a copy of the final netlist with ``sram_0_clock_buffer``
+moved below ``u_port0.u_data_gate``.
 
 Surviving mutants
 -----------------
