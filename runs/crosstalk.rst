@@ -5,10 +5,11 @@ The sign-off command times both levels without coupling between wires. The
 crosstalk check (``make crosstalk-tile`` and ``make crosstalk-top``) times a
 routed level on its extracted parasitics twice in one run of the timer, once
 on the cell tables alone and once with the coupling terms of the router's
-timer, every other factor of that model being held at the tables. Setup is
+timer, every other factor of that model being held at the tables. Setup was
 timed at SS and hold at FF, each corner in a run of its own, from the level's
-function-mode constraints. The check fails when the slack with coupling is
-negative.
+function-mode constraints, and the check failed when the slack with coupling
+was negative. Hold at SS and the committed limits came later, and the clock
+tree is treated in section Coupling switch, hold at SS and the clock tree.
 
 Baseline at release 1.0
 -----------------------
@@ -65,9 +66,10 @@ Loss of slack (ps)  Tile setup  Top setup   Tile hold   Top hold
 100 and over        892         6,077       0           636
 ==================  ==========  ==========  ==========  ==========
 
-The clock arrival at every register is the same in both timings, so the
-coupling terms add nothing on the clock tree, and every loss lies on a data
-path.
+The clock arrival at every register is the same in both timings, and every
+loss lies on a data path. That is a limit of the router's model, which leaves
+clock nets out of its coupling terms, not a finding about the clock tree
+(section Coupling switch, hold at SS and the clock tree).
 
 The ten largest losses of setup slack in the tile are on the lanes'
 ``aligned_early`` and ``aligned_late`` registers (bits 1 and 8) of lanes 10
@@ -501,3 +503,205 @@ endpoint still loses more than 5 ps, so any later change of the layout must
 be checked again. The crosstalk targets run in ``make signoff``, and the
 clean sign-off run of revision f44044d gave the same four lines as above,
 ``PASS: crosstalk-tile`` and ``PASS: crosstalk-top``.
+
+Coupling switch, hold at SS and the clock tree
+----------------------------------------------
+
+After release 1.1 the check had three gaps. The coupling model turned the
+router's coupling terms on by their factor, but left the router's separate
+coupling switch as the database held it. A database keeps that switch with
+its other settings, and one that holds it at 0 is timed on the cell tables in
+both timings, so the check passed without any coupling. A copy of the final
+tile database with the switch stored at 0 shows it. The check of revision
+12d2701 reported on it::
+
+   PASS: crosstalk setup at slow, worst slack 39.09 ps with coupling (39.09 ps without), 0 endpoints lose more than 5.0 ps
+
+The release layouts do not hold the switch at 0. The tile's database keeps
+only the fitted terms' setting, and both levels give the same slack with
+coupling under the new model, so the figures of release 1.1 above stand.
+The slack and loss limits were also read from the environment with built-in
+defaults, so a run could pass on limits of its own, and hold was timed at FF
+alone.
+
+Fix
+~~~
+
+* The coupling model sets the switch on together with the factor. It is not
+  set to 0 when the terms are turned off, because the repair rounds write
+  their databases in that state and the switch would be kept in them.
+* The check fails when no endpoint loses any slack with coupling, which is
+  what every timing without the coupling terms gives, whatever the cause.
+* The limits are written in the check's makefile. Every run compares the
+  values it is given with those lines, fails on a difference and gives all
+  three limits in its verdict line.
+* Each level is timed three times, for setup at SS, hold at SS and hold at FF
+  (``setup_slow.rpt``, ``hold_slow.rpt`` and ``hold_fast.rpt``).
+
+=========================  ======  ==============================================
+Limit                      Value   Use
+=========================  ======  ==============================================
+``CROSSTALK_LIMIT``        0 ps    least slack with coupling
+``CROSSTALK_LOSS``         5 ps    loss of slack counted in the report
+``CROSSTALK_UNANNOTATED``  1%      most nets without parasitics
+=========================  ======  ==============================================
+
+Each report also gives two lines on the clock tree. The first counts the
+register clock pins whose arrival moves with coupling. The second gives the
+clock nets from the clock port to the register clock pins, split into leaves
+(nets into register clock pins) and the nets above them, with and without a
+non-default rule, and their routed wire. The stage table beside each report
+(``*_stages.csv``) gives every net's wire length and driver slew with its
+change of delay.
+
+Runs
+~~~~
+
+``make crosstalk-tile crosstalk-top`` ran on a build holding the final
+layouts of release 1.1 (the build of the clean sign-off run of revision
+4c22f1f), two runs side by side on two threads each, in 44 s. Both levels
+pass::
+
+   PASS: crosstalk setup at slow, worst slack 2.49 ps with coupling (39.09 ps without), 9054 of 9054 endpoints lose slack, 9054 more than 5.0 ps, limits: limit 0 ps, loss 5 ps, unannotated 1 %
+   PASS: crosstalk hold at slow, worst slack 10.89 ps with coupling (13.65 ps without), 9054 of 9054 endpoints lose slack, 6252 more than 5.0 ps, limits: limit 0 ps, loss 5 ps, unannotated 1 %
+   PASS: crosstalk hold at fast, worst slack 4.23 ps with coupling (10.65 ps without), 9054 of 9054 endpoints lose slack, 3903 more than 5.0 ps, limits: limit 0 ps, loss 5 ps, unannotated 1 %
+   PASS: crosstalk-tile
+   PASS: crosstalk setup at slow, worst slack 5.91 ps with coupling (101.72 ps without), 22193 of 22193 endpoints lose slack, 22193 more than 5.0 ps, limits: limit 0 ps, loss 5 ps, unannotated 1 %
+   PASS: crosstalk hold at slow, worst slack 30.39 ps with coupling (33.63 ps without), 22193 of 22193 endpoints lose slack, 16184 more than 5.0 ps, limits: limit 0 ps, loss 5 ps, unannotated 1 %
+   PASS: crosstalk hold at fast, worst slack 6.00 ps with coupling (10.96 ps without), 22193 of 22193 endpoints lose slack, 13819 more than 5.0 ps, limits: limit 0 ps, loss 5 ps, unannotated 1 %
+   PASS: crosstalk-top
+
+Setup at SS and hold at FF are those of release 1.1. Hold at SS is the
+larger of the two hold slacks at both levels. The release 1.2 column of the
+table below comes from the same targets on the final layouts of that
+release.
+
+===============================================  ===================  ===================
+Figure                                           Release 1.1          Release 1.2
+===============================================  ===================  ===================
+tile setup at SS with coupling (without), ps     +2.49 (+39.09)       +46.39 (+75.97)
+tile hold at SS with coupling (without), ps      +10.89 (+13.65)      +16.36 (+22.38)
+tile hold at FF with coupling (without), ps      +4.23 (+10.65)       +6.18 (+9.50)
+top setup at SS with coupling (without), ps      +5.91 (+101.72)      +23.51 (+86.79)
+top hold at SS with coupling (without), ps       +30.39 (+33.63)      +23.64 (+23.96)
+top hold at FF with coupling (without), ps       +6.00 (+10.96)       +10.16 (+10.89)
+tile clock pins moved by coupling                0 of 4,442           0 of 4,442
+top clock pins moved by coupling                 0 of 6,892           0 of 6,892
+tile nets above the leaves without a rule        32 of 42 (598.6 um)  32 of 42 (590.7 um)
+top nets above the leaves without a rule         0 of 147             0 of 90
+tile leaves without a rule                       91 of 91 (5,568 um)  91 of 91 (5,537 um)
+top leaves without a rule                        312 of 314           304 of 309
+                                                 (14,785 um)          (14,555 um)
+===============================================  ===================  ===================
+
+Self-tests
+~~~~~~~~~~
+
+``make crosstalk-selftest`` times the final tile for setup at SS on four bad
+inputs, and each verdict must give its own reason. It ran on the same build
+in 39 s and passed::
+
+   PASS: crosstalk-selftest, the check failed on all four bad inputs, each for its own reason
+
+============  =============================================  ===========================================
+Input         Bad input                                      Verdict
+============  =============================================  ===========================================
+coupling      setup uncertainty raised until 1.00 ps of      slack with coupling under the limit,
+              slack is left without coupling                 -35.60 ps with coupling (1.00 ps without)
+spef          final SPEF without every 25th net's            1,127 of 27,610 nets without parasitics
+              parasitics
+switch        coupling model with its switch at 0            no endpoint loses slack with coupling,
+                                                             39.09 ps in both timings
+limits        ``CROSSTALK_LIMIT`` of -1000 ps set from       ``CROSSTALK_LIMIT`` -1000 differs from the
+              outside                                        committed 0
+============  =============================================  ===========================================
+
+The coupling input fails through coupling alone, so it fails on every layout
+that loses at least 1 ps of setup to coupling. The database with the switch
+stored at 0 was also timed with the fixed scripts. With the model of revision
+12d2701 the check failed as the switch input does, and with the new model it
+gave the release figures (+2.49 ps with coupling).
+
+Clock tree
+~~~~~~~~~~
+
+The router's model leaves every clock arrival unchanged, on all three
+reports of both levels. That is a limit of the model, which leaves clock nets
+out of its coupling terms, and not a finding that the clock tree is free of
+coupling. The tile's tree has 133 nets from the ``clk`` port to the register
+clock pins, 91 of them leaves. The top's has 461, 314 of them leaves.
+
+A bound derived from data nets was tried as a check on the release 1.1
+layouts and was not kept. It charged each clock net with the largest change
+of stage delay among the data nets in its bin, and reduced each endpoint's
+slack with coupling by a launch part and a capture part. Only data nets whose
+driver has one input counted, as on the tree. Where a clock net's bin held no
+data net, the largest change of every bin no longer, no slower and of no
+larger share stood in. Two forms were run.
+
+* Leaves alone, in bins of wire length (10 um) and driver slew (10 ps). The
+  launch part was the bound of the launching register's leaf and the capture
+  part that of the capturing register's leaf.
+* The whole tree, in bins of wire length, driver slew and share of wire (wire
+  capacitance over the net's total capacitance, in steps of 0.1), and for
+  early edges also the slew at the driver's input. The launch part was the
+  largest sum of late bounds along the clock path of any register in the
+  endpoint's fan-in cone, and the capture part the sum of early bounds along
+  the capturing register's path. At hold the nets that launch and capture
+  share, save the last, dropped out, because both levels have one clock and
+  every register takes its rising edge.
+
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+Worst slack (ps)                      Tile setup  Tile hold   Tile hold   Top setup   Top hold    Top hold
+                                      at SS       at SS       at FF       at SS       at SS       at FF
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+with coupling                         +2.49       +10.89      +4.23       +5.91       +30.39      +6.00
+leaves, bins of length and slew       -49.50      -32.00      -31.02      -35.94      -45.41      -28.29
+whole tree, bins with share of wire   -199.22     -130.64     -81.58      -601.48     -517.05     -301.13
+largest launch part, whole tree       149.54      57.07       34.08       498.15      167.09      81.10
+largest capture part, whole tree      62.03       144.71      87.49       183.12      494.96      279.30
+leaves that fell back, whole tree     90 of 91    90 of 91    85 of 91    297 of 314  297 of 314  298 of 314
+====================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Neither form is a bound. A leaf drives tens of clock pins, so its share of
+wire is small for its length (0.18 to 0.55 in the tile at 29 to 104 um), and
+almost every leaf has no data analogue and takes the figure of smaller bins.
+The data nets' changes grow with slew and share, so the smaller bins
+understate the change, and the fall-back is an estimate. The sound direction,
+the larger bins, gave nearly every tile leaf 134.45 ps, the largest change of
+the tile, and the tile -577 ps of setup, which is no usable figure either.
+The analogues are also matched neither by the kind of driver (register
+outputs set most leaves' figures) nor by the timing of their neighbours,
+which switch in data windows where a clock net's switch at every edge. No
+data net carries the double spacing of the upper tree, and at the top a
+tile's own tree is seen only by paths inside the tile.
+
+Double spacing above the leaves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first way was taken instead: the clock trunks carry the tree builder's
+rule of double spacing. At the top every net above the leaves had it in
+release 1.1 already, by the builder's default where blocks cover much of the
+core, and the top's clock-tree settings now ask for it explicitly
+(``-apply_ndr full`` in ``flow/top/cts.mk``). In the tile the default puts it
+on the port net, the trunk and the nets into the clock gates, 10 of the 42
+nets above the leaves; the four buffer trees under clock gates and the
+outputs of the other 28 gates (598.6 um) have none.
+
+The tile was also built with ``-apply_ndr full``. The tile itself came out
+well (setup +56.26 ps and hold at FF +3.35 ps with coupling, 24,284 cells),
+but the top built on its views failed the crosstalk check by -17.92 ps on
+``scan_out[12]``, whose path from ``u_tile3`` carried four HB1xp67 hold cells
+(170 ps at SS) while it held 161 ps of hold slack at FF. The repair rounds
+cannot take such cells out again, so the tile keeps the default and the
+gated branches of its tree stay at default spacing. The leaves of both
+levels keep default rules (5,568 um of wire in the tile and 14,785 um at the
+top on release 1.1), and coupling on them stays unmodelled.
+
+Not checked
+~~~~~~~~~~~
+
+Coupling on the clock leaves is not modelled, and no timer that models
+coupling on clock nets was run to compare. The bound above was an analysis on
+the release 1.1 layouts and no check runs it. ``make signoff`` and
+``make checks-selftest`` were not run with these scripts.

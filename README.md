@@ -214,7 +214,7 @@ sign-off.
 | `make release` | the sign-off command with the release bars, at the tile and then at the top |
 | `make top-added-cells` | the top's added cells by the net class they serve |
 | `make top-estimates` | the top's wire estimates of placement and global routing against the extracted wires, on 36 long nets |
-| `make crosstalk-tile`, `make crosstalk-top` | each level's final layout timed with and without the router's coupling terms, setup at SS and hold at FF |
+| `make crosstalk-tile`, `make crosstalk-top` | each level's final layout timed with and without the router's coupling terms, setup at SS, hold at SS and hold at FF |
 | `make checks-selftest` | every own check on a bad input, each of which must fail |
 | `make signoff` | every level from the sources to GDS, the sign-off command at each level, and the own checks |
 
@@ -259,6 +259,15 @@ which may be a link to a cache folder.
   top the tiles are timed by their views, so coupling between the top's wires
   and a tile's own wires is not covered. The slack with coupling is small:
   +2.49 ps of setup in the tile and +5.91 ps at the top.
+- Coupling on the clock leaves is not modelled. The router's model leaves
+  clock nets out of its coupling terms, so the crosstalk check sees no clock
+  arrival move. The clock trees are built with every level above the leaves
+  at double spacing, and the leaves (5,568 um of wire in the tile and
+  14,785 um at the top on release 1.1) keep the default rules. A bound
+  derived from data nets of the same length and slew was tried on the
+  release 1.1 layouts and gave no usable figure, so it is not a check (the
+  run record Crosstalk on the final layouts, section Coupling switch, hold at
+  SS and the clock tree).
 - The top's tree stage reads -42.4 ps of setup on a partial bus in its stage
   report where the flow's own repair of that stage ended at +86.0 ps. The
   repair's session estimates the nets that it built at about half the load
