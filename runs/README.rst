@@ -47,4 +47,12 @@ p2     grebe_tile  ECO, final            +31.3   0        +10.3  .         0    
 p3     grebe_tile  ECO                   +29.2   0        +10.3  .         0       .         as p2 with sizing alone, -7.4 ps with coupling
 c6     both        clean make signoff    +120.1  0        +10.3  0         0       4,101     4c22f1f, identical DEFs, SIGNOFF PASS (release-1.1)
 c7     both        views, release bars   +120.1  0        +10.3  0         0       4,101     views pass with tables lowered too, release 1.1
+t8     grebe_tile  ECO, final            +73.8   0        +9.1   0         0       3,773     margin 40, 24,774 cells, over (coupled-setup)
+t9     grebe_tile  ECO, final            +43.8   0        +9.1   0         0       3,729     margin 25, repair at groute taken back
+t10    grebe_tile  ECO, final            +73.6   0        +9.1   0         0       3,786     tree rule on every level (coupled-setup)
+t11    grebe_tile  ECO, final            +76.0   0        +9.5   0         0       3,773     margin 30, +46.39 ps with coupling, 24,148 cells
+b18    grebe_bf    ECO, final            +71.7   0        +5.9   0         0       .         coupled rounds of one corner, -28.8 ps coupled
+b19    grebe_bf    ECO, final            +37.5   0        +7.7   0         0       .         on t10, -17.92 ps coupled on scan_out[12]
+b20    grebe_bf    ECO, final            +86.8   0        +10.9  0         0       .         on t11, +23.51 ps with coupling (coupled-setup)
+x3     both        crosstalk check       +23.5   .        +10.2  .         .       .         release 1.2 with coupling, tile +46.4, +6.2
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

@@ -76,6 +76,72 @@ stage report after the repair round at SS, 14.8 ps at the top of release 1.1
 (13.1 ps in release 1.0). It is a different measure and is not judged
 against the limit.
 
+## Release 1.2
+
+Release 1.2 is revision REL12_COMMIT (tag `release-1.2`). It raises the
+slack with coupling at both levels above 10 ps, times hold with coupling at SS
+as well as at FF, makes the timing views bound both the view writer's timer
+and static timing, makes the crosstalk check show that coupling is on, and
+derives the tile's read-data budget from the SRAM clock lead that the top
+builds. The RTL and the testbench are those of release 1.0. Release 1.1 stays
+buildable from its tag. The figures of release 1.2 come from the clean
+`make signoff` of REL12_SIGNOFF and the `make views` of the release revision
+(the run record Release 1.2 runs).
+
+| Target | Release 1.1 | Release 1.2 | Met |
+|---|---|---|---|
+| setup with coupling at SS, tile and top, at least +10 ps | +2.49 ps, +5.91 ps | +46.39 ps, +23.51 ps | yes |
+| hold with coupling at FF and at SS, each level, at least 0 | FF only: +4.23 ps, +6.00 ps | FF +6.18 ps, +10.16 ps; SS +16.36 ps, +23.64 ps | yes |
+| views: no arc or table more optimistic than static timing | 4 `out_ready` and 80 `in_data` hold tables lowered to it | VIEWS_RESULT | VIEWS_MET |
+| crosstalk check's self-tests, each failing for its own reason | two, both failing for other reasons | four | yes |
+| tile read-data `-min` against the lead built at the top | 100 ps budget, 78 ps possible | 30 ps, covering a lead of 154.9 ps at SS (highest built 134.5 ps) | yes |
+| tile cells placed, at most 24,761 | 24,561 | 24,148 | yes |
+| top cells added by the flow, at most 13,000 | 12,630 | 11,942 | yes |
+| slice placed cells, at most 225,000 | 223,305 | 219,355 | yes |
+| everything release 1.1 passed still passes | all pass | REL12_ALLPASS | REL12_ALLPASS_MET |
+
+| Figure | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|
+| setup slack, SS, tile and top | +42.2 ps, +120.1 ps | +80.3 ps, +66.0 ps | slack, clean `make signoff` |
+| hold slack, FF, tile and top | +10.3 ps, +10.3 ps | +8.7 ps, +10.7 ps | slack, clean `make signoff` |
+| flat timing, setup and hold | +39.1 ps, +10.7 ps | +75.4 ps, +9.5 ps | `make flat-timing` |
+| tile setup, hold at SS, hold at FF with coupling | +2.49, +10.89, +4.23 ps | +46.39, +16.36, +6.18 ps | `make crosstalk-tile` |
+| top setup, hold at SS, hold at FF with coupling | +5.91, +30.39, +6.00 ps | +23.51, +23.64, +10.16 ps | `make crosstalk-top` |
+| tile hold buffers | 1,096 | 1,727 | tile stage report |
+| top hold cells | 2,831 | 2,650 | `make top-added-cells` |
+| write-bus and partial-bus repeaters | 2,858, 3,216 | 3,086, 2,684 | `make top-added-cells` |
+| top placed cells | 26,817 | 26,171 | `make top-added-cells` |
+| SLVT share, tile and top | 10.2%, 11.3% | 16.1%, 9.5% | floorplan check, final layouts |
+| SRAM leads, SS and FF | 102.9 to 117.7 ps, 52.9 to 72.4 ps | 110.8 to 134.5 ps, 59.7 to 78.2 ps | `make sram-lead` |
+| `sram-lead` band, SS and FF | 6 to 154 ps, 31 to 160 ps | 0 to 154 ps, 30 to 156 ps | `make sram-lead` |
+| tile power, workload, TT | 8.4209 mW | 8.6114 mW | power, clean `make signoff` |
+| slice power, workload, TT | 181.3 mW | REL12_POWER | power, clean `make signoff` |
+
+The changes, each with its run record:
+
+1. Views (the run record Release 1.2 runs, section Timing views). VIEWS_TEXT
+2. Tile coupled setup (Coupled setup margin at both levels). The tile now
+   repairs setup with the coupling terms after global routing, at a margin of
+   30 ps, and its scan flops may be resized, so the holding registers that
+   drive 54 to 68 um can grow. No net needed wider spacing.
+3. Top coupled setup (the same record). The round read the ports' paths
+   4.4 ps kinder in setup with two corners loaded, because the timer aligns
+   the ports' virtual clocks over every corner loaded. Its repairs with the
+   coupling terms now run in a session of one corner each, FF then SS, and
+   repeat on their own extraction until they meet 3 ps of hold and 15 ps of
+   setup. The worst path of release 1.1 (`u_tile5` to `scan_out[22]`) went
+   with it; the worst is now `u_tile6` to `scan_out[24]`.
+4. Crosstalk check (Crosstalk on the final layouts). It sets the model's
+   coupling switch, fails where no endpoint loses slack, prints its limits
+   and fails where they differ from the committed ones, and has four
+   self-tests.
+5. Coverage (the same record). Hold is timed with coupling at SS too. The
+   clock trunks carry the tree builder's rule of double spacing; coupling on
+   the leaves stays unmodelled (Open items).
+6. SRAM clock lead (the constraints document, section Read data). The tile's
+   read-data `-min` is 30 ps, derived from flat timing of both levels, and
+   `sram-lead`'s band comes from the release 1.2 layout.
+
 ## Release 1.1
 
 Release 1.1 is revision 4c22f1f (tag `release-1.1`). It passes the crosstalk check at both
@@ -246,28 +312,48 @@ which may be a link to a cache folder.
   so the fast corner's hold uses the same wires as the slow one.
 - Targets of release 1.1 that stay open after three attempts each (section
   Release 1.1, and the run record Bus repeaters: estimates, placement and
-  strength): the top's added cells (12,630 against at most 10,000), the
-  write-bus repeaters (2,858 against 1,100) and the partial-bus repeaters
-  (3,216 against 500), and with them the slice's placed cells (223,305
-  against 221,000). Under the coupling terms the buses need their repeaters
-  for delay, not for slew. The power by group misses by 0.07 mW in the tiles
-  (8.421 against 8.413 mW each), from the threshold voltages that the tile's
-  repair against coupling chose; three attempts are in the run record Tile
-  power: threshold voltages under the coupling terms.
+  strength): the top's added cells (11,942 in release 1.2 against at most
+  10,000), the write-bus repeaters (3,086 against 1,100) and the partial-bus
+  repeaters (2,684 against 500). Under the coupling terms the buses need
+  their repeaters for delay, not for slew. The slice's placed cells now meet
+  that release's target (219,355 against 221,000).
+- The power by group stays above release 1.0's in the tiles, and more so in
+  release 1.2: 8.6114 mW a tile against 8.4132 mW (8.4209 mW in release 1.1),
+  1.59 mW for the eight. The repair with the coupling terms after global
+  routing moves cells to faster threshold voltages (16.1% SLVT against 10.2%)
+  and resizes the scan flops, and the read data's 30 ps budget takes 631 more
+  hold buffers. The three attempts of release 1.1 are in the run record Tile
+  power: threshold voltages under the coupling terms; none was repeated on
+  the release 1.2 tile.
 - Crosstalk is judged by the project's own check on the router's coupling
   model, since the sign-off command's timing has no coupling terms. At the
   top the tiles are timed by their views, so coupling between the top's wires
-  and a tile's own wires is not covered. The slack with coupling is small:
-  +2.49 ps of setup in the tile and +5.91 ps at the top.
+  and a tile's own wires is not covered. The worst paths with coupling at the
+  top are scan outputs of the upper tiles, whose scan pins face the die's
+  north edge while every scan port lies on its south edge (+23.51 ps on
+  `u_tile6` to `scan_out[24]`).
 - Coupling on the clock leaves is not modelled. The router's model leaves
   clock nets out of its coupling terms, so the crosstalk check sees no clock
-  arrival move. The clock trees are built with every level above the leaves
-  at double spacing, and the leaves (5,568 um of wire in the tile and
-  14,785 um at the top on release 1.1) keep the default rules. A bound
-  derived from data nets of the same length and slew was tried on the
-  release 1.1 layouts and gave no usable figure, so it is not a check (the
-  run record Crosstalk on the final layouts, section Coupling switch, hold at
-  SS and the clock tree).
+  arrival move. At the top every level above the leaves is at double
+  spacing. In the tile the port net, the trunk and the nets into the clock
+  gates are (10 of the 42 nets above the leaves); the four buffer trees under
+  clock gates are not, since the tile built with the rule on every level led
+  to a top that failed setup with coupling by 17.92 ps. The leaves (5,537 um
+  of wire in the tile and 14,555 um at the top in release 1.2) keep the
+  default rules. A bound derived from data nets of the same length and slew
+  was tried on the release 1.1 layouts and gave no usable figure, so it is
+  not a check (the run record Crosstalk on the final layouts, section
+  Coupling switch, hold at SS and the clock tree).
+- The top's repair rounds do not repair clock nets. In one run of release
+  1.2's development a tree net drove four leaf buffers up to 150 um away at
+  337.8 ps of slew at SS, against 320 ps, and sign-off's electrical check
+  failed on it; the release layout has no such net. Nor does a round take out
+  hold cells that later repairs made needless: in the run with the tile's
+  tree at double spacing four of them stood on a path with 161 ps of hold
+  slack at FF (the run record Coupled setup margin at both levels).
+- The read data's 30 ps budget covers an SRAM clock lead 20.4 ps above the
+  highest lead built at SS, not the 25 ps margin of its first derivation
+  (the constraints document, section Read data).
 - The top's tree stage reads -42.4 ps of setup on a partial bus in its stage
   report where the flow's own repair of that stage ended at +86.0 ps. The
   repair's session estimates the nets that it built at about half the load
