@@ -83,7 +83,7 @@ ci:
 # once the tile's has ended, since it requires that run to have passed the tile's GDS, and the
 # two sign-off runs never overlap.
 SIGNOFF_TILE_FLOW := tile-final tile-views
-SIGNOFF_TILE_CHECKS := signoff-tile tile-liberty-check check-floorplan-tile-final tile-bitslice \
+SIGNOFF_TILE_CHECKS := signoff-tile tile-view-arcs tile-liberty-check check-floorplan-tile-final tile-bitslice \
 	tile-bitslice-final scan-shift-tile fourstate crosstalk-tile
 SIGNOFF_TOP_CHECKS := check-floorplan-top check-floorplan-top-final top-bitslice sram-lead \
 	sram-clock scan-shift-top flat-timing crosstalk-top

@@ -4,11 +4,13 @@
 # prerequisites, so the check cannot start a layout run
 LIBERTY_DIR ?= $(BUILD)/checks/liberty
 LIBERTY_BAD ?= $(BUILD)/checks/bad/liberty
-LIBERTY_TILE_VIEWS ?= $(BUILD)/grebe_tile/views
+LIBERTY_TILE_VIEWS ?= $(BUILD)/grebe_tile/views/arcs
+LIBERTY_TILE_RAW ?= $(BUILD)/grebe_tile/views
 LIBERTY_TILE_NETLIST ?= $(BUILD)/grebe_tile/final/final.v
 LIBERTY_TILE_SPEFS ?= $(BUILD)/grebe_tile/views
 LIBERTY_TILE_SDC ?= constraints/grebe_tile.func.sdc
 LIBERTY_TOP_VIEWS ?= $(BUILD)/handoff
+LIBERTY_TOP_RAW ?= $(BUILD)/grebe_bf/views
 LIBERTY_TOP_NETLIST ?= $(BUILD)/grebe_bf/final/grebe_bf.v
 LIBERTY_TOP_SPEFS ?= $(BUILD)/grebe_bf/views
 LIBERTY_TOP_SDC ?= constraints/grebe_bf.func.sdc
@@ -25,10 +27,8 @@ LIBERTY_TOP_PORTS ?= in_data[0]:sample in_tag[0]:tag_handshake in_valid:tag_hand
 LIBERTY_STA ?= sta
 LIBERTY_THREADS ?= 2
 LIBERTY_TIMEOUT ?= 1800
-# between two of the views' transition points (20 and 40 ps), so that a table column that the
-# flow set to static timing of the layout is checked by interpolation, not read back
+# sampled besides each input table's columns and midpoints
 LIBERTY_TRANSITION ?= 30
-LIBERTY_LOAD ?= 10
 
 # the kit's cell libraries of a corner, the set the flow reads
 LIBERTY_KIT ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -39,12 +39,15 @@ liberty_cells = $(foreach flavour,LVT RVT SLVT,$(foreach process,$(call liberty_
 	$(LIBERTY_KIT)/asap7sc7p5t_INVBUF_$(flavour)_$(process)_nldm_220122.lib.gz \
 	$(foreach group,SIMPLE AO OA,$(LIBERTY_KIT)/asap7sc7p5t_$(group)_$(flavour)_$(process)_nldm_211120.lib.gz)))
 
-# one session: values file stem, libraries, netlists, top module, parasitics, sdc, ports
+# one session: values file stem, libraries, netlists, top module, parasitics, sdc, samples
 liberty_session = LIB_FILES="$(strip $(2))" NETLISTS="$(strip $(3))" TOP=$(strip $(4)) SPEF="$(strip $(5))" \
-	SDC=$(strip $(6)) PORTS="$(strip $(7))" \
-	TRANSITION=$(LIBERTY_TRANSITION) LOAD=$(LIBERTY_LOAD) VALUES=$(1).txt \
+	SDC=$(strip $(6)) SAMPLES=$(strip $(7)) VALUES=$(1).txt \
 	timeout $(LIBERTY_TIMEOUT) $(LIBERTY_STA) -no_splash -threads $(LIBERTY_THREADS) -exit checks/liberty_arcs.tcl \
 	> $(1).log 2>&1 || { echo "FAIL: $(notdir $(1)) session, exit $$?"; tail -n 5 $(1).log; };
+
+# sample points of a level's ports, from the checked view of one corner
+liberty_samples = $(PYTHON) checks/liberty_arcs.py samples --liberty $(1) --ports "$(strip $(2))" \
+	--transition $(LIBERTY_TRANSITION) --out $(3) || exit 1;
 
 liberty_missing = missing=""; for file in $(1); do test -f $$file || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "FAIL: $(2), missing:$$missing"; exit 1; fi
@@ -59,8 +62,10 @@ $(LIBERTY_DIR)/grebe_bf.sdc: $(LIBERTY_TOP_SDC)
 	grep -v '^set_driving_cell' $< > $@
 
 LIBERTY_TILE_INPUTS = $(LIBERTY_TILE_NETLIST) $(LIBERTY_TILE_SDC) $(foreach corner,$(LIBERTY_TILE_CORNERS), \
-	$(LIBERTY_TILE_VIEWS)/grebe_tile_$(corner).lib $(LIBERTY_TILE_SPEFS)/grebe_tile_$(corner).spef $(call liberty_cells,$(corner)))
+	$(LIBERTY_TILE_VIEWS)/grebe_tile_$(corner).lib $(LIBERTY_TILE_RAW)/grebe_tile_$(corner).lib \
+	$(LIBERTY_TILE_SPEFS)/grebe_tile_$(corner).spef $(call liberty_cells,$(corner)))
 
+# each corner in three sessions: the checked view, the view as the writer wrote it, and the layout
 tile-liberty-check: $(LIBERTY_DIR)/grebe_tile.sdc
 	@$(call liberty_missing,$(LIBERTY_TILE_INPUTS),tile-liberty-check)
 	@mkdir -p $(LIBERTY_DIR)/tile
@@ -68,19 +73,23 @@ tile-liberty-check: $(LIBERTY_DIR)/grebe_tile.sdc
 	@$(PYTHON) checks/liberty_arcs.py wrapper --netlist $(LIBERTY_TILE_NETLIST) --module grebe_tile \
 		--out $(LIBERTY_DIR)/tile/grebe_tile_view.v
 	@$(foreach corner,$(LIBERTY_TILE_CORNERS), \
+		$(call liberty_samples,$(LIBERTY_TILE_VIEWS)/grebe_tile_$(corner).lib,$(LIBERTY_TILE_PORTS), \
+			$(LIBERTY_DIR)/tile/$(corner).samples) \
 		$(call liberty_session,$(LIBERTY_DIR)/tile/$(corner).view,$(LIBERTY_TILE_VIEWS)/grebe_tile_$(corner).lib, \
-			$(LIBERTY_DIR)/tile/grebe_tile_view.v,grebe_tile_view,,$(LIBERTY_DIR)/grebe_tile.sdc,$(LIBERTY_TILE_PORTS)) \
+			$(LIBERTY_DIR)/tile/grebe_tile_view.v,grebe_tile_view,,$(LIBERTY_DIR)/grebe_tile.sdc,$(LIBERTY_DIR)/tile/$(corner).samples) \
+		$(call liberty_session,$(LIBERTY_DIR)/tile/$(corner).raw,$(LIBERTY_TILE_RAW)/grebe_tile_$(corner).lib, \
+			$(LIBERTY_DIR)/tile/grebe_tile_view.v,grebe_tile_view,,$(LIBERTY_DIR)/grebe_tile.sdc,$(LIBERTY_DIR)/tile/$(corner).samples) \
 		$(call liberty_session,$(LIBERTY_DIR)/tile/$(corner).layout,$(call liberty_cells,$(corner)), \
 			$(LIBERTY_TILE_NETLIST),grebe_tile,$(LIBERTY_TILE_SPEFS)/grebe_tile_$(corner).spef, \
-			$(LIBERTY_DIR)/grebe_tile.sdc,$(LIBERTY_TILE_PORTS)))
+			$(LIBERTY_DIR)/grebe_tile.sdc,$(LIBERTY_DIR)/tile/$(corner).samples))
 	@$(PYTHON) checks/liberty_arcs.py compare --level tile --report $(LIBERTY_DIR)/tile.rpt \
-		$(foreach corner,$(LIBERTY_TILE_CORNERS),--corner $(corner) $(LIBERTY_DIR)/tile/$(corner).view.txt $(LIBERTY_DIR)/tile/$(corner).layout.txt)
+		$(foreach corner,$(LIBERTY_TILE_CORNERS),--corner $(corner) $(foreach session,view raw layout,$(LIBERTY_DIR)/tile/$(corner).$(session).txt))
 
 # the top is timed with the tile views as its sub-block and the SRAM's own library, which the
-# wrapper session reads too because the constraints derate the SRAM by its library cell
+# wrapper sessions read too because the constraints derate the SRAM by its library cell
 LIBERTY_TOP_INPUTS = $(LIBERTY_TOP_NETLIST) $(LIBERTY_TOP_SDC) $(LIBERTY_SRAM_LIB) $(foreach corner,$(LIBERTY_TOP_CORNERS), \
-	$(LIBERTY_TOP_VIEWS)/grebe_bf_$(corner).lib $(LIBERTY_TOP_SPEFS)/grebe_bf_$(corner).spef \
-	$(LIBERTY_SUBBLOCK_VIEWS)/grebe_tile_$(corner).lib $(call liberty_cells,$(corner)))
+	$(LIBERTY_TOP_VIEWS)/grebe_bf_$(corner).lib $(LIBERTY_TOP_RAW)/grebe_bf_$(corner).lib \
+	$(LIBERTY_TOP_SPEFS)/grebe_bf_$(corner).spef $(LIBERTY_SUBBLOCK_VIEWS)/grebe_tile_$(corner).lib $(call liberty_cells,$(corner)))
 
 top-liberty-check: $(LIBERTY_DIR)/grebe_bf.sdc
 	@$(call liberty_missing,$(LIBERTY_TOP_INPUTS),top-liberty-check)
@@ -89,26 +98,41 @@ top-liberty-check: $(LIBERTY_DIR)/grebe_bf.sdc
 	@$(PYTHON) checks/liberty_arcs.py wrapper --netlist $(LIBERTY_TOP_NETLIST) --module grebe_bf \
 		--out $(LIBERTY_DIR)/top/grebe_bf_view.v
 	@$(foreach corner,$(LIBERTY_TOP_CORNERS), \
+		$(call liberty_samples,$(LIBERTY_TOP_VIEWS)/grebe_bf_$(corner).lib,$(LIBERTY_TOP_PORTS), \
+			$(LIBERTY_DIR)/top/$(corner).samples) \
 		$(call liberty_session,$(LIBERTY_DIR)/top/$(corner).view,$(LIBERTY_TOP_VIEWS)/grebe_bf_$(corner).lib $(LIBERTY_SRAM_LIB), \
-			$(LIBERTY_DIR)/top/grebe_bf_view.v,grebe_bf_view,,$(LIBERTY_DIR)/grebe_bf.sdc,$(LIBERTY_TOP_PORTS)) \
+			$(LIBERTY_DIR)/top/grebe_bf_view.v,grebe_bf_view,,$(LIBERTY_DIR)/grebe_bf.sdc,$(LIBERTY_DIR)/top/$(corner).samples) \
+		$(call liberty_session,$(LIBERTY_DIR)/top/$(corner).raw,$(LIBERTY_TOP_RAW)/grebe_bf_$(corner).lib $(LIBERTY_SRAM_LIB), \
+			$(LIBERTY_DIR)/top/grebe_bf_view.v,grebe_bf_view,,$(LIBERTY_DIR)/grebe_bf.sdc,$(LIBERTY_DIR)/top/$(corner).samples) \
 		$(call liberty_session,$(LIBERTY_DIR)/top/$(corner).layout,$(call liberty_cells,$(corner)) \
 			$(LIBERTY_SUBBLOCK_VIEWS)/grebe_tile_$(corner).lib $(LIBERTY_SRAM_LIB), \
 			$(LIBERTY_TOP_NETLIST),grebe_bf,$(LIBERTY_TOP_SPEFS)/grebe_bf_$(corner).spef, \
-			$(LIBERTY_DIR)/grebe_bf.sdc,$(LIBERTY_TOP_PORTS)))
+			$(LIBERTY_DIR)/grebe_bf.sdc,$(LIBERTY_DIR)/top/$(corner).samples))
 	@$(PYTHON) checks/liberty_arcs.py compare --level top --report $(LIBERTY_DIR)/top.rpt \
-		$(foreach corner,$(LIBERTY_TOP_CORNERS),--corner $(corner) $(LIBERTY_DIR)/top/$(corner).view.txt $(LIBERTY_DIR)/top/$(corner).layout.txt)
+		$(foreach corner,$(LIBERTY_TOP_CORNERS),--corner $(corner) $(foreach session,view raw layout,$(LIBERTY_DIR)/top/$(corner).$(session).txt))
 
-# bad input: the slow tile view with the setup tables of seq_run moved 10 ps later
+# bad inputs: the slow tile view with the setup table of a rising seq_run moved 1 ps to the
+# optimistic side, and the same table moved 10 ps to the pessimistic side. Each must fail on
+# that arc for its own reason and for no other.
+LIBERTY_SELFTEST_CASES := optimistic:-1 pessimistic:10
+
 liberty-check-selftest:
-	@mkdir -p $(LIBERTY_BAD)
-	@$(PYTHON) checks/liberty_arcs.py shift --liberty $(LIBERTY_TILE_VIEWS)/grebe_tile_slow.lib --port seq_run \
-		--timing-type setup_rising --delta 10 --out $(LIBERTY_BAD)/grebe_tile_slow.lib
-	@if $(MAKE) --no-print-directory tile-liberty-check LIBERTY_TILE_VIEWS=$(LIBERTY_BAD) LIBERTY_TILE_CORNERS=slow \
-		LIBERTY_DIR=$(LIBERTY_BAD)/check > $(LIBERTY_BAD)/check.log 2>&1; then \
-		echo "FAIL: liberty-check-selftest, tile-liberty-check passed on the bad view"; exit 1; \
-	elif ! grep -q '^tile slow seq_run sequencer setup_[a-z]* .* FAIL$$' $(LIBERTY_BAD)/check.log; then \
-		tail -n 5 $(LIBERTY_BAD)/check.log; \
-		echo "FAIL: liberty-check-selftest, tile-liberty-check failed, but not on the moved arc"; exit 1; \
-	fi; \
-	grep '^tile slow seq_run .* FAIL$$\|^FAIL' $(LIBERTY_BAD)/check.log; \
-	echo "PASS: liberty-check-selftest, tile-liberty-check failed on the bad view"
+	@for case in $(LIBERTY_SELFTEST_CASES); do \
+		reason=$${case%%:*}; delta=$${case#*:}; other=$$(test $$reason = optimistic && echo pessimistic || echo optimistic); \
+		bad=$(LIBERTY_BAD)/$$reason; mkdir -p $$bad; \
+		$(PYTHON) checks/liberty_arcs.py shift --liberty $(LIBERTY_TILE_VIEWS)/grebe_tile_slow.lib --port seq_run \
+			--timing-type setup_rising --edge rise --delta $$delta --out $$bad/grebe_tile_slow.lib || exit 1; \
+		if $(MAKE) --no-print-directory tile-liberty-check LIBERTY_TILE_VIEWS=$$bad LIBERTY_TILE_CORNERS=slow \
+			LIBERTY_DIR=$$bad/check > $$bad/check.log 2>&1; then \
+			echo "FAIL: liberty-check-selftest, tile-liberty-check passed on the $$reason view"; exit 1; \
+		elif ! grep -q "^tile slow seq_run sequencer setup_rise .* $$reason FAIL$$" $$bad/check.log; then \
+			tail -n 5 $$bad/check.log; \
+			echo "FAIL: liberty-check-selftest, tile-liberty-check failed on the $$reason view, but not as $$reason on the moved arc"; exit 1; \
+		elif grep -q " $$other FAIL$$\| - .* FAIL$$\|^FAIL: tile \|session, exit" $$bad/check.log; then \
+			grep " FAIL$$\|^FAIL" $$bad/check.log | head -n 5; \
+			echo "FAIL: liberty-check-selftest, tile-liberty-check failed on the $$reason view for another reason too"; exit 1; \
+		fi; \
+		grep "^tile slow seq_run .* FAIL$$" $$bad/check.log | head -n 3; grep '^FAIL: liberty-check' $$bad/check.log; \
+		echo "selftest: tile-liberty-check failed on the $$reason view as $$reason"; \
+	done; \
+	echo "PASS: liberty-check-selftest, tile-liberty-check failed on both bad views, each for its own reason"

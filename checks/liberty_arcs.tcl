@@ -52,26 +52,9 @@ proc output_arc {port edge min_max} {
   return $found
 }
 
-# same transition and load on the chosen ports in both sessions
-set ports {}
-foreach entry $::env(PORTS) {
-  lassign [split $entry :] name class
-  set port [get_ports -quiet $name]
-  lappend ports $name $class $port
-  if {$port eq ""} continue
-  if {[get_property $port direction] eq "input"} {
-    set_input_transition $::env(TRANSITION) $port
-  } else {
-    set_load $::env(LOAD) $port
-  }
-}
-
-set values [open $::env(VALUES) w]
-foreach {name class port} $ports {
-  if {$port eq ""} {
-    puts $values "$name $class port none"
-    continue
-  }
+# each chosen port at each of its sample points, in ps of transition for an input and fF of
+# load for an output, in every session alike
+proc measure_port {values name class port point} {
   if {[get_property $port direction] eq "input"} {
     set arcs {setup max check_arc hold min check_arc}
   } else {
@@ -81,10 +64,54 @@ foreach {name class port} $ports {
     foreach edge {rise fall} {
       set value [$measure $port $edge $min_max]
       if {$value eq ""} {
-        puts $values "$name $class ${arc}_$edge none"
+        puts $values "$name $class ${arc}_$edge $point none"
       } else {
-        puts $values [format "%s %s %s_%s %.3f" $name $class $arc $edge [expr {$value * 1e12}]]
+        puts $values [format "%s %s %s_%s %s %.3f" $name $class $arc $edge $point [expr {$value * 1e12}]]
       }
+    }
+  }
+}
+
+set samples [open $::env(SAMPLES)]
+set values [open $::env(VALUES) w]
+set outputs {}
+while {[gets $samples line] >= 0} {
+  lassign $line name class
+  set port [get_ports -quiet $name]
+  if {$port eq ""} {
+    puts $values "$name $class port none"
+    continue
+  }
+  if {[get_property $port direction] ne "input"} {
+    lappend outputs $name $class $port [lrange $line 2 end]
+    continue
+  }
+  foreach point [lrange $line 2 end] {
+    set_input_transition $point $port
+    measure_port $values $name $class $port $point
+  }
+}
+close $samples
+
+# The timer keeps the load that a net's parasitics were reduced with and takes a later set_load
+# only where it is larger, so the outputs take their next load together and the parasitics are
+# read again.
+set passes 0
+foreach {name class port loads} $outputs {
+  set passes [expr {max($passes, [llength $loads])}]
+}
+for {set pass 0} {$pass < $passes} {incr pass} {
+  foreach {name class port loads} $outputs {
+    if {$pass < [llength $loads]} {
+      set_load [lindex $loads $pass] $port
+    }
+  }
+  if {$::env(SPEF) ne ""} {
+    read_spef $::env(SPEF)
+  }
+  foreach {name class port loads} $outputs {
+    if {$pass < [llength $loads]} {
+      measure_port $values $name $class $port [lindex $loads $pass]
     }
   }
 }

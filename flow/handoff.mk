@@ -90,13 +90,14 @@ $(HANDOFF_WORK)/grebe_bf_%.lib: $(HANDOFF_TOP_FINAL)/grebe_bf.def $(HANDOFF_WORK
 
 # The view writer forms each input's setup and hold from the paths that its own search finds,
 # and that search leaves out arcs between two outputs of one cell (the kit's full adders time
-# SN from CON). Static timing of the routed level, in the same libraries, parasitics and
-# constraints, measures each input's checks at every constrained-transition point of its
-# tables, in four sessions a corner; a table column more than 0.5 ps away from it is set to it,
-# raised or lowered: the writer's timer and the static timer also read some early gate arcs apart.
-# arcs/CORNER.rpt lists what was shifted and how far the rest differ. The slice's hand-off views
-# are the corrected ones. The tile's views, which the top's flow reads, are measured the same way
-# and only reported (arcs/CORNER.lib is the corrected copy), as they are no hand-off view.
+# SN from CON). Its timer also reads some early gate arcs shorter than the open static timer.
+# Static timing of the routed level, in the same libraries, parasitics and constraints, is
+# measured at every column of each table and at the midpoints between columns, in four
+# sessions a corner, and each table is moved to bound both timers: check tables and late
+# clock-to-output tables take the larger value, early ones the smaller. arcs/CORNER.rpt lists
+# the moved tables. The slice's hand-off views are the corrected ones. The tile's views, which
+# the top's flow reads, are corrected the same way into arcs/grebe_tile_CORNER.lib, which the
+# tile's Liberty check reads.
 HANDOFF_ARC_CHUNKS := 0 1 2 3
 HANDOFF_STA ?= sta
 HANDOFF_ARC_TIMEOUT ?= 1800
@@ -146,8 +147,18 @@ $(HANDOFF)/grebe_bf_%.lib: $(HANDOFF_WORK)/grebe_bf_%.lib $(foreach chunk,$(HAND
 $(TILE_VIEW_ARCS)/%.rpt: $(TILE_VIEWS)/grebe_tile_%.lib $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(TILE_VIEW_ARCS)/%.$(chunk).txt)
 	$(call view_arc_merge,$(TILE_VIEW_ARCS),$*)
 	$(PYTHON) flow/common/view_arcs.py correct --liberty $< --measured $(TILE_VIEW_ARCS)/$*.txt \
-		--out $(TILE_VIEW_ARCS)/$*.lib --report $@.new
+		--out $(TILE_VIEW_ARCS)/grebe_tile_$*.lib --report $@.new
 	mv $@.new $@
+
+# the tile's corrected views alone, for its Liberty check in the sign-off run; the written views
+# are taken as they stand, so that no view session starts from here
+.PHONY: tile-view-arcs
+HANDOFF_ARC_JOBS ?= 4
+tile-view-arcs:
+	@$(call liberty_missing,$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/grebe_tile_$(corner).lib),tile-view-arcs)
+	$(MAKE) --no-print-directory -j$(HANDOFF_ARC_JOBS) $(foreach corner,$(TILE_VIEW_CORNERS),-o $(TILE_VIEWS)/grebe_tile_$(corner).lib) \
+		$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_ARCS)/$(corner).rpt)
+	@tail -qn 1 $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_ARCS)/$(corner).rpt)
 
 # the top's parasitics, written by the session of the same corner's timing view
 $(HANDOFF)/grebe_bf.%.spef: $(HANDOFF_WORK)/grebe_bf_%.lib
@@ -208,8 +219,8 @@ $(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(HANDOFF_FILES)) $(HANDOFF_CHE
 	  $(foreach file,$(filter %.gds %.lef %.v,$(HANDOFF_FILES)),echo "$(file): $(HANDOFF_NOTE_$(file))";) \
 	  $(foreach corner,$(HANDOFF_CORNERS),echo "grebe_bf_$(corner).lib: timing model at $(HANDOFF_CORNER_$(corner)), \
 		$(call handoff_nominal,grebe_bf_$(corner).lib,voltage) V, $(call handoff_nominal,grebe_bf_$(corner).lib,temperature) C, \
-		$$(sed -n 's/.*: \([0-9]* of [0-9]*\) input check tables \(raised and [0-9]* lowered\) .*/\1 input check tables \2/p' \
-		$(HANDOFF_ARCS)/$(corner).rpt) to static timing of the layout";) \
+		bounding static timing of the layout, $$(sed -n 's/.*: \([0-9]* of [0-9]* input check tables raised\) .*; \([0-9]* of [0-9]* late output tables raised and [0-9]* of [0-9]* early output tables lowered\)$$/\1, \2/p' \
+		$(HANDOFF_ARCS)/$(corner).rpt)";) \
 	  for level in grebe_bf grebe_tile; do \
 	    slow=$(call handoff_cap,$$level.slow.spef); fast=$(call handoff_cap,$$level.fast.spef); \
 	    echo "$$level.slow.spef: parasitics of $$level, extracted in the SS timing view's session, $$slow pF of wire"; \

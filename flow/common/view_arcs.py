@@ -1,33 +1,36 @@
 #!/usr/bin/env python3
-"""Input constraint arcs of a written timing view against static timing of the routed level.
+"""Timing view of a routed level made to bound static timing of its layout.
 
 The view writer forms each input's setup and hold from the paths that its own search finds
 from the input. Paths through an arc between two outputs of one cell (the kit's full adders
 time SN from CON) are not among them, so an input whose worst path takes such an arc gets a
-setup or hold that is too small. 'points' lists, for each input with check tables, the
-constrained-transition points of its tables; flow/common/view_arcs.tcl times the routed level
-at those points; where the first row of a table (no clock transition, as in the session that
-wrote the view) lies more than the threshold away from static timing at any point, 'correct'
-shifts each of its columns by the difference at that column, in every row.
+setup or hold that is too small. The writer's timer also reads some early gate arcs shorter
+than the open static timer (an AO33x2 on out_ready's hold path, 8 ps at SS), so where it is
+the more pessimistic of the two its value is kept.
 
-Columns are lowered as well as raised. The writer's timer is the place-and-route tool's, and
-the reference is the static timer that sign-off and the view checks use; on the top's out_ready
-the two read one early arc of a gate apart (an AO33x2 whose A1 and B1 share a net, 8 ps shorter
-in the writer's timer at SS with the same slew and load), so the written hold lay up to 8.3 ps
-above static timing of the layout. A view is meant to equal that timing, not to bound it.
+'points' lists, for each port with tables, the table columns and the midpoints between them;
+flow/common/view_arcs.tcl times the routed level at those points; 'correct' moves each table
+so that its first row (no clock transition, as in the session that wrote the view) bounds both
+timers: setup, hold and late clock-to-output tables take the larger value at every column,
+early clock-to-output tables the smaller. Where linear interpolation between two columns
+would still fall on the optimistic side of static timing at a point timed between them (a
+midpoint, or a column of another table of the port), both columns are moved by the
+shortfall. Every row of a column moves with its first row.
 """
 import argparse
+import math
 import re
 import sys
 
-CHECKS = {"setup_rising": "max", "hold_rising": "min"}
+CHECKS = ("setup_rising", "hold_rising")
 
 
 def parse(path):
-    """Templates and, for each input pin, its check tables as line spans of the file."""
+    """Templates and the check and clock-to-output tables of every pin, as line spans."""
     lines = open(path).read().splitlines(keepends=True)
     templates, tables = {}, []
-    template = pin = direction = timing_type = None
+    template = pin = direction = timing_type = capacitance = None
+    early = False
     table = None
     for number, line in enumerate(lines):
         found = re.match(r'\s*lu_table_template\s*\(\s*"?(\w+)"?\s*\)', line)
@@ -43,23 +46,39 @@ def parse(path):
             continue
         found = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
         if found:
-            pin, direction, timing_type = found.group(1), None, None
+            pin, direction, timing_type, capacitance = found.group(1), None, None, None
             continue
         found = re.match(r"\s*direction\s*:\s*(\w+)", line)
-        if found and pin:
+        if found and pin and direction is None:
             direction = found.group(1)
             continue
+        found = re.match(r"\s*capacitance\s*:\s*([-0-9.eE+]+)", line)
+        if found and pin and capacitance is None:
+            capacitance = float(found.group(1))
+            continue
         if re.match(r"\s*timing\s*\(\s*\)", line):
-            timing_type = None
+            timing_type, early = None, False
             continue
         found = re.match(r"\s*timing_type\s*:\s*(\w+)", line)
         if found:
             timing_type = found.group(1)
             continue
+        # the writer puts the early clock-to-output times in the group with an sdf_cond
+        if re.match(r"\s*sdf_cond\s*:", line):
+            early = True
+            continue
         found = re.match(r"\s*(rise|fall)_constraint\s*\(\s*\"?(\w+)\"?\s*\)", line)
         if found and timing_type in CHECKS and direction == "input":
-            table = {"pin": pin, "type": timing_type, "edge": found.group(1), "template": found.group(2),
-                     "first": None, "last": None}
+            # both checks grow with pessimism, though hold is timed on the early paths
+            table = {"pin": pin, "kind": "input", "type": timing_type, "edge": found.group(1),
+                     "side": "max", "timing": "max" if timing_type == "setup_rising" else "min",
+                     "template": found.group(2), "first": None, "last": None}
+            continue
+        found = re.match(r"\s*cell_(rise|fall)\s*\(\s*\"?(\w+)\"?\s*\)", line)
+        if found and timing_type == "rising_edge" and direction == "output":
+            table = {"pin": pin, "kind": "output", "type": "early" if early else "late", "edge": found.group(1),
+                     "side": "min" if early else "max", "timing": "min" if early else "max",
+                     "template": found.group(2), "first": None, "last": None, "capacitance": capacitance or 0.0}
             continue
         if table is not None:
             if re.match(r"\s*index_[12]", line):
@@ -73,37 +92,69 @@ def parse(path):
     return lines, templates, tables
 
 
-def axes(templates, name, path):
-    template = templates.get(name)
-    if not template or template.get("variable_1") != "related_pin_transition" \
-            or template.get("variable_2") != "constrained_pin_transition":
-        sys.exit(f"FAIL: {path}: template {name} is not related by constrained pin transition")
+def axes(templates, table, path):
+    template = templates.get(table["template"])
+    second = "constrained_pin_transition" if table["kind"] == "input" else "total_output_net_capacitance"
+    first = "related_pin_transition" if table["kind"] == "input" else "input_net_transition"
+    if not template or template.get("variable_1") != first or template.get("variable_2") != second:
+        sys.exit(f"FAIL: {path}: template {table['template']} of {table['pin']} is not {first} by {second}")
     rows = [float(value) for value in template["index_1"].split(",")]
     columns = [float(value) for value in template["index_2"].split(",")]
     if rows[0] != 0:
-        sys.exit(f"FAIL: {path}: template {name} has no row at zero clock transition")
+        sys.exit(f"FAIL: {path}: template {table['template']} has no row at zero clock transition")
     return rows, columns
 
 
-def table_values(lines, table):
+def shown(value):
+    return f"{value:.10g}"
+
+
+def midpoints(columns):
+    # as written to the points file, so that the measured values are found again
+    return [float(shown((left + right) / 2)) for left, right in zip(columns, columns[1:])]
+
+
+def timed_at(table, point):
+    """The port's transition, or for an output the load outside its pin. The load axis counts
+    the output pin's own capacitance, which the timer adds to a set load."""
+    if table["kind"] == "input":
+        return point
+    return float(shown(max(0.0, point - table["capacitance"])))
+
+
+def table_text(lines, table):
     text = "".join(lines[table["first"]:table["last"] + 1])
-    return [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', text)]
+    return [[value.strip() for value in row.split(",")] for row in re.findall(r'"([^"]*)"', text)]
+
+
+def check_sides(tables, path):
+    # an output can be bounded on both sides only if early and late stand in tables of their own
+    groups = {}
+    for table in tables:
+        if table["kind"] == "output":
+            groups.setdefault((table["pin"], table["edge"]), []).append(table["type"])
+    for (pin, edge), types in groups.items():
+        if sorted(types) != ["early", "late"]:
+            sys.exit(f"FAIL: {path}: {pin} has {len(types)} cell_{edge} tables ({', '.join(types)}), "
+                     "so one table would have to bound both the early and the late arrival")
 
 
 def points(args):
     lines, templates, tables = parse(args.liberty)
-    if not tables:
+    if not any(table["kind"] == "input" for table in tables):
         sys.exit(f"FAIL: no input check tables in {args.liberty}")
-    columns_of = {}
+    check_sides(tables, args.liberty)
+    ports = {}
     for table in tables:
-        _, columns = axes(templates, table["template"], args.liberty)
-        known = columns_of.setdefault(table["pin"], columns)
-        if known != columns:
-            sys.exit(f"FAIL: {args.liberty}: tables of {table['pin']} differ in their points")
+        _, columns = axes(templates, table, args.liberty)
+        kind, values = ports.setdefault(table["pin"], (table["kind"], set()))
+        values.update(timed_at(table, point) for point in columns + midpoints(columns))
+    # inputs first, so that no output load left set lies on an input's path
     with open(args.out, "w") as out:
-        for pin, columns in columns_of.items():
-            out.write(" ".join([pin] + [f"{value:g}" for value in columns]) + "\n")
-    print(f"{args.out}: {len(columns_of)} inputs")
+        for pin, (kind, values) in sorted(ports.items(), key=lambda item: item[1][0] != "input"):
+            out.write(" ".join([kind, pin] + [shown(value) for value in sorted(values)]) + "\n")
+    inputs = sum(kind == "input" for kind, _ in ports.values())
+    print(f"{args.out}: {inputs} inputs, {len(ports) - inputs} outputs")
 
 
 def read_measured(path):
@@ -113,69 +164,118 @@ def read_measured(path):
     measured = {}
     for line in lines[:-1]:
         fields = line.split()
-        if len(fields) == 3 and fields[1:] == ["port", "none"]:
-            sys.exit(f"FAIL: {path}: no port {fields[0]} in the layout")
-        if len(fields) != 6:
+        if len(fields) == 4 and fields[2:] == ["port", "none"]:
+            sys.exit(f"FAIL: {path}: no port {fields[1]} in the layout")
+        if len(fields) != 7:
             sys.exit(f"FAIL: {path}: unparsed line '{line}'")
-        pin, slew = fields[0], float(fields[1])
-        values = [None if value == "none" else float(value) for value in fields[2:]]
-        measured[(pin, slew)] = dict(zip([("max", "rise"), ("max", "fall"), ("min", "rise"), ("min", "fall")],
-                                         values))
+        pin, point = fields[1], float(fields[2])
+        values = [None if value == "none" else float(value) for value in fields[3:]]
+        measured[(pin, point)] = dict(zip([("max", "rise"), ("max", "fall"), ("min", "rise"), ("min", "fall")],
+                                          values))
     if len(measured) != int(lines[-1].split()[1]):
         sys.exit(f"FAIL: {path}: count does not match")
     return measured
 
 
+def layout_at(measured, table, point):
+    entry = measured.get((table["pin"], timed_at(table, point)))
+    if entry is None:
+        sys.exit(f"FAIL: no static timing of {table['pin']} at {timed_at(table, point):g}")
+    return entry[(table["timing"], table["edge"])]
+
+
+def bound(table, columns, written, measured, timed):
+    """First-row values that bound both timers, and the part of the move owed to the points
+    between columns."""
+    sign = 1.0 if table["side"] == "max" else -1.0
+    # in the sign's frame a larger value is the pessimistic one
+    values = []
+    for column, value in zip(columns, written):
+        layout = layout_at(measured, table, column)
+        values.append(value if layout is None else sign * max(sign * value, sign * layout))
+    column_values = list(values)
+    # every point timed between two columns, the midpoints and the other tables' columns of the port
+    for index in range(len(columns) - 1):
+        left, right = timed_at(table, columns[index]), timed_at(table, columns[index + 1])
+        for point in (point for point in timed if left < point < right):
+            layout = measured[(table["pin"], point)][(table["timing"], table["edge"])]
+            if layout is None:
+                continue
+            share = (point - left) / (right - left)
+            interpolated = values[index] + share * (values[index + 1] - values[index])
+            shortfall = sign * (layout - interpolated)
+            if shortfall > 0:
+                values[index] += sign * shortfall
+                values[index + 1] += sign * shortfall
+    return values, max(sign * (value - column) for value, column in zip(values, column_values))
+
+
+def rounded(value, side):
+    # two decimals, rounded to the pessimistic side
+    scaled = round(value * 100, 6)
+    return (math.ceil(scaled) if side == "max" else math.floor(scaled)) / 100
+
+
 def correct(args):
     lines, templates, tables = parse(args.liberty)
+    check_sides(tables, args.liberty)
     measured = read_measured(args.measured)
+    timed = {}
+    for pin, point in measured:
+        timed.setdefault(pin, []).append(point)
     report = []
-    raised = lowered = 0
-    above = below = (0.0, None)
+    moved = {"input": 0, "late": 0, "early": 0}
+    totals = {"input": 0, "late": 0, "early": 0}
+    largest = {"input": (0.0, None), "late": (0.0, None), "early": (0.0, None)}
+    kept = (0.0, None)
+    between = 0
     for table in tables:
-        _, columns = axes(templates, table["template"], args.liberty)
-        values = table_values(lines, table)
-        check = CHECKS[table["type"]]
-        differences = []
-        for column, slew in enumerate(columns):
-            entry = measured.get((table["pin"], slew))
-            if entry is None:
-                sys.exit(f"FAIL: no static timing of {table['pin']} at {slew:g} ps")
-            layout = entry[(check, table["edge"])]
-            differences.append(None if layout is None else layout - values[0][column])
-        # a table with any point beyond the threshold is set to static timing at every point, so
-        # that its columns keep their steps; the others stay as written
-        shifts = [0.0] * len(columns)
-        if any(difference is not None and abs(difference) > args.threshold for difference in differences):
-            shifts = [0.0 if difference is None else difference for difference in differences]
-        else:
-            for slew, difference in zip(columns, differences):
-                if difference is None:
-                    continue
-                place = f"{table['pin']} {table['type']} {table['edge']} at {slew:g} ps"
-                if difference > above[0]:
-                    above = (difference, place)
-                if -difference > below[0]:
-                    below = (-difference, place)
-        if any(shifts):
-            raised += any(shift > 0 for shift in shifts)
-            lowered += any(shift < 0 for shift in shifts)
-            rows = [",".join(f"{value + shift:.2f}" for value, shift in zip(row, shifts)) for row in values]
-            indent = re.match(r"\s*", lines[table["first"]]).group(0)
-            lines[table["first"]:table["last"] + 1] = [indent + 'values("' + '",\\\n"'.join(rows) + '");\n'] + \
-                [""] * (table["last"] - table["first"])
-            report.append(f"{table['pin']} {table['type']} {table['edge']}_constraint shifted by "
-                          + " ".join(f"{shift:+.2f}" for shift in shifts)
-                          + f" ps at {' '.join(f'{slew:g}' for slew in columns)} ps")
+        _, columns = axes(templates, table, args.liberty)
+        text = table_text(lines, table)
+        values = [[float(value) for value in row] for row in text]
+        group = "input" if table["kind"] == "input" else table["type"]
+        totals[group] += 1
+        targets, from_between = bound(table, columns, values[0], measured, timed[table["pin"]])
+        shifts = [target - value for target, value in zip(targets, values[0])]
+        place = f"{table['pin']} {table['type']} {table['edge']}"
+        if not any(abs(shift) > 1e-9 for shift in shifts):
+            # pessimism of the writer over static timing that the table keeps
+            for column, value in zip(columns, values[0]):
+                layout = layout_at(measured, table, column)
+                if layout is not None and abs(value - layout) > kept[0]:
+                    kept = (abs(value - layout), f"{place} at {column:g}")
+            continue
+        moved[group] += 1
+        between += from_between > 1e-9
+        size = max(abs(shift) for shift in shifts)
+        if size > largest[group][0]:
+            largest[group] = (size, place)
+        rows = [",".join(f"{rounded(value + shift, table['side']):.2f}" if abs(shift) > 1e-9 else written
+                         for value, written, shift in zip(row, row_text, shifts))
+                for row, row_text in zip(values, text)]
+        indent = re.match(r"\s*", lines[table["first"]]).group(0)
+        lines[table["first"]:table["last"] + 1] = [indent + 'values("' + '",\\\n"'.join(rows) + '");\n'] + \
+            [""] * (table["last"] - table["first"])
+        verb = "lowered" if table["side"] == "min" else "raised"
+        report.append(f"{place} {verb} by " + " ".join(f"{abs(shift):.2f}" for shift in shifts)
+                      + f" at {' '.join(f'{column:g}' for column in columns)}")
     open(args.out, "w").writelines(lines)
-    summary = f"{args.out}: {raised} of {len(tables)} input check tables raised and {lowered} lowered to static " \
-              f"timing of the layout (threshold {args.threshold:g} ps)"
-    others = [f"at the points left as written, static timing lies at most {above[0]:.2f} ps above the view"
-              + (f" ({above[1]})" if above[1] else ""),
-              f"and at most {below[0]:.2f} ps below it" + (f" ({below[1]})" if below[1] else "")]
+
+    def where(entry):
+        return f"{entry[0]:.2f}" + (f" ({entry[1]})" if entry[1] else "")
+
+    others = [f"largest move: {where(largest['input'])} ps on a check table, {where(largest['late'])} ps on a late "
+              f"output table, {where(largest['early'])} ps on an early output table",
+              f"{between} of the moved tables were moved further so that interpolation between columns "
+              "bounds static timing at the points timed there",
+              f"tables left as written lie at most {where(kept)} ps from static timing, on its pessimistic side"]
+    summary = f"{args.out}: {moved['input']} of {totals['input']} input check tables raised to bound static " \
+              f"timing of the layout, {totals['input'] - moved['input']} left as written; " \
+              f"{moved['late']} of {totals['late']} late output tables raised and {moved['early']} of " \
+              f"{totals['early']} early output tables lowered"
     with open(args.report, "w") as out:
         out.write("\n".join(report + others + [summary]) + "\n")
-    print(summary)
+    print("\n".join(others + [summary]))
 
 
 def main():
@@ -187,7 +287,6 @@ def main():
     command = commands.add_parser("correct")
     command.add_argument("--liberty", required=True)
     command.add_argument("--measured", required=True)
-    command.add_argument("--threshold", type=float, default=0.5)
     command.add_argument("--out", required=True)
     command.add_argument("--report", required=True)
     args = parser.parse_args()

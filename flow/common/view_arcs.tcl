@@ -1,11 +1,9 @@
-# Static timing of a routed level at the constrained-transition points of its timing view.
-# For each input and point: the worst setup and hold over the input's register checks, for a
-# rising and a falling input, formed as the view writer forms an arc (data delay from the port
-# plus the library check minus the capture clock latency for setup, the reverse for hold), so
-# the port budgets and the clock uncertainty drop out. The clock port keeps no transition, as
-# in the session that writes the view, so the values stand for the tables' first row.
-# Inputs (environment): LIB_FILES, NETLISTS, TOP, SPEF, SDC, POINTS (lines of port and points
-# in ps), OUT.
+# Static timing of a routed level at the points of its timing view's tables. An input's setup
+# and hold are formed as the view writer forms an arc (data delay from the port plus the
+# library check minus the capture clock latency for setup, the reverse for hold), so the port
+# budgets and the clock uncertainty drop out. An output's clock-to-output is its latest and
+# earliest arrival from the rising edge at the clock port. The clock port keeps no transition,
+# as in the session that writes the view, so the values stand for the tables' first row.
 foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
@@ -39,6 +37,19 @@ proc worst_checks {port edge} {
   return [array get worst]
 }
 
+# latest (max) or earliest (min) arrival at an output for one edge
+proc output_arrival {port edge min_max} {
+  set found ""
+  foreach end [find_timing_paths -${edge}_to $port -path_delay $min_max -endpoint_path_count 1] {
+    if {![$end is_output_delay]} continue
+    set value [$end data_arrival_time]
+    if {$found eq "" || ($min_max eq "max" && $value > $found) || ($min_max eq "min" && $value < $found)} {
+      set found $value
+    }
+  }
+  return $found
+}
+
 proc shown {value} {
   if {$value eq ""} {
     return none
@@ -49,20 +60,25 @@ proc shown {value} {
 set points [open $::env(POINTS)]
 set out [open $::env(OUT) w]
 set measured 0
+set outputs {}
 while {[gets $points line] >= 0} {
-  set name [lindex $line 0]
+  lassign $line kind name
   set port [get_ports -quiet $name]
   if {$port eq ""} {
-    puts $out "$name port none"
+    puts $out "$kind $name port none"
     continue
   }
-  foreach slew [lrange $line 1 end] {
-    # the script's time unit follows the first library read: the kit's, in ps
-    set_input_transition $slew $port
-    set row [list $name $slew]
+  if {$kind eq "output"} {
+    lappend outputs $port $name [lrange $line 2 end]
+    continue
+  }
+  # the script's time unit follows the first library read: the kit's, in ps
+  foreach point [lrange $line 2 end] {
+    set_input_transition $point $port
     array unset worst
     array set worst [worst_checks $port rise]
     array set worst [worst_checks $port fall]
+    set row [list $kind $name $point]
     foreach key {max,rise max,fall min,rise min,fall} {
       lappend row [shown [expr {[info exists worst($key)] ? $worst($key) : ""}]]
     }
@@ -73,5 +89,33 @@ while {[gets $points line] >= 0} {
   set_input_transition 0 $port
 }
 close $points
+
+# The clock-to-output tables carry no derate, so outputs are timed without it. The timer keeps
+# the load that a net's parasitics were reduced with and takes a later set_load only where it
+# is larger, so every output takes its next load in one pass and the parasitics are read again.
+unset_timing_derate
+set passes 0
+foreach {port name loads} $outputs {
+  set passes [expr {max($passes, [llength $loads])}]
+}
+for {set pass 0} {$pass < $passes} {incr pass} {
+  foreach {port name loads} $outputs {
+    if {$pass < [llength $loads]} {
+      set_load [lindex $loads $pass] $port
+    }
+  }
+  read_spef $::env(SPEF)
+  foreach {port name loads} $outputs {
+    if {$pass >= [llength $loads]} continue
+    set row [list output $name [lindex $loads $pass]]
+    foreach min_max {max min} {
+      foreach edge {rise fall} {
+        lappend row [shown [output_arrival $port $edge $min_max]]
+      }
+    }
+    puts $out [join $row]
+    incr measured
+  }
+}
 puts $out "end $measured"
 close $out
