@@ -99,42 +99,65 @@ the same distance its own way and reports 11.2 ps at the top. The tiles'
 registers are clocked to the top's mean within -19.6 to +21.1 ps at SS, as
 the floorplan document gives under Clock tree.
 
-The view writer forms each input's setup and hold from the paths that its
-own search finds, and it leaves out paths through an arc between two outputs
-of one cell: the kit's full adders time ``SN`` from ``CON``. The worst path
-from ``out_ready`` takes such an arc in the output FIFO's count, so the
-written view gave its setup 4.0 to 12.9 ps too small. The writer's timer also
-reads one early arc on ``out_ready``'s hold path shorter than the open static
-timer that sign-off and the views' check use (an AO33x2 in the same count,
-8 ps at SS), so the written hold of ``out_ready`` lay up to 8.3 ps above
-static timing of the layout. ``make views`` therefore times every input of
-the routed slice at each input-transition point of its tables, with the same
-libraries, parasitics and constraints as the view, and where a table lies
-more than 0.5 ps away from static timing at any point it sets every column of
-that table to static timing, in every row, raising or lowering it. In ``make
-views`` of release 1.1 (the run record Release 1.1 runs) that changed the
-tables of ``out_ready``:
+Timing views
+------------
 
-========================  ==================  ==========  ==========
-Table                     SS                  TT          FF
-========================  ==================  ==========  ==========
-setup, rising input       +11.51 ps           +1.29 ps    .
-setup, falling input      +4.76 ps            +5.16 ps    +3.46 ps
-hold, rising input        -6.58 to -6.91 ps   .           .
-hold, falling input       -8.31 ps            -5.17 ps    -3.67 ps
-========================  ==================  ==========  ==========
+Each Liberty view bounds two timers on the routed slice: the place-and-route
+timer that writes the view and the open static timer that sign-off uses.
+Every setup and hold table and every late clock-to-output table holds the
+larger of the two values, and every early clock-to-output table the smaller.
+The views follow neither timer alone, because the writer misses some paths
+and the two timers differ on one early arc for a reason not traced:
 
-Each value is the shift at zero input transition; the others of a table
-differ from it by at most 0.33 ps. The correction also lowered the hold
-tables of some sample inputs (``in_data``) by 0.42 to 0.79 ps, 56 tables at
-SS and 24 at TT and none at FF, where static timing lay just over 0.5 ps
-below the view at some point. Every point of every table left as written
-agreed with static timing within 0.5 ps. The manifest
-gives the number of raised and lowered tables for each corner, and
-``build/grebe_bf/views/arcs/CORNER.rpt`` lists them. The delivered views
-already carry the corrected values. The tile's views, which the top's flow and
-the slice's views rest on, were measured the same way: no table was off by
-more than 0.5 ps, and every point agreed within 0.15 ps.
+- The writer forms an input's checks from the paths that its own search
+  finds, and that search leaves out paths through an arc between two outputs
+  of one cell (the kit's full adders time ``SN`` from ``CON``). The worst
+  path from ``out_ready`` takes such an arc in the output FIFO's count, so
+  the written setup of ``out_ready`` lies up to 11.8 ps below static timing
+  (SS).
+- The writer's timer reads one early arc on ``out_ready``'s hold path shorter
+  than the open timer (an AO33x2 in the same count whose ``A1`` and ``B1``
+  share a net, 35.6 against 43.8 ps at SS), so the written hold of
+  ``out_ready`` lies 3.7 to 8.3 ps above static timing. With ``A1`` and
+  ``B1`` on one net the arc takes at least 50.8 ps at SS in a
+  transistor-level simulation of the cell (48.3 ps with the early derate),
+  so both timers are early on it and both holds are safe. The hold tables
+  keep the writer's larger values. Why the writer's timer gives 35.6 ps is
+  not traced.
+
+Static timing of the layout is measured with the same libraries, parasitics
+and constraints as the view, at every column of every table and at the
+midpoints between columns, for each port. Where linear interpolation between
+two columns would still fall on the optimistic side of static timing at a
+point timed between them, both columns are moved by the shortfall. A table
+moves in every row by the shift of its first row, which is the view's own
+clock transition. The written early times stand in timing groups of their
+own, so the early and late sides of an output are bounded separately.
+Outputs are timed without the constraints' derate, since the clock-to-output
+tables carry none.
+
+The correction in the views run of the revision after release 1.1 (the run
+record Timing views bounding both timers) gave:
+
+==========================================  ==========  ==========  ==========
+Figure                                      SS          TT          FF
+==========================================  ==========  ==========  ==========
+check tables raised, of 1,208               681         660         690
+largest raise of a check table (ps)         11.75       5.39        3.67
+late output tables raised, of 594           514         514         514
+largest raise of a late output table (ps)   22.55       22.64       22.11
+the same at loads up to 50 fF (ps)          1.04        1.19        1.26
+early output tables lowered, of 594         594         591         592
+largest lowering of an early table (ps)     0.79        0.99        0.67
+==========================================  ==========  ==========  ==========
+
+The largest raise of a check table is ``out_ready``'s setup. Most other check
+tables are raised by less than 2 ps, between their columns. At loads beyond
+50 fF the writer gives the scan-line and scan outputs (``out_data``,
+``scan_out``) up to 22.6 ps less delay than static timing. The tile's views, which the top's flow
+and sign-off read as written, are corrected the same way into copies that
+only their own check reads. In the tile no table moved by more than
+1.35 ps.
 
 Reset
 -----
@@ -355,12 +378,12 @@ equivalence           Compared in function mode with the scan data held at 0. Th
                       scan shift check.
 ``scan_en``           Set by case analysis, so its changes were not timed.
                       `Scan`_ gives them from a run of its own.
-Liberty views         ``make views`` compares each view's setup, hold and
-                      clock-to-output arcs for one port of each class with
-                      static timing of the routed slice at SS, TT and FF, at an
-                      input transition of 30 ps, between two table points. All
-                      108 agree within 1% or 0.5 ps. The input tables are set
-                      to static timing where the writer's differ (`Clock`_).
+Liberty views         The views' check times one port of each class in each view,
+                      in the writer's view and on the routed slice, at every
+                      column and midpoint of an input's tables and at the loads
+                      of an output's. No point lies more than 0.01 ps on the
+                      optimistic side of static timing, and none more than
+                      2 ps or 2% beyond the more pessimistic of the two timers.
                       The arcs carry no derate, so the chip's own derate must
                       apply to them.
 ====================  ============================================================

@@ -55,4 +55,5 @@ b18    grebe_bf    ECO, final            +71.7   0        +5.9   0         0    
 b19    grebe_bf    ECO, final            +37.5   0        +7.7   0         0       .         on t10, -17.92 ps coupled on scan_out[12]
 b20    grebe_bf    ECO, final            +86.8   0        +10.9  0         0       .         on t11, +23.51 ps with coupling (coupled-setup)
 x3     both        crosstalk check       +23.5   .        +10.2  .         .       .         release 1.2 with coupling, tile +46.4, +6.2
+v1     both        timing views          .       .        .      .         .       .         views bound both timers (views-bounds)
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

@@ -55,25 +55,28 @@ passed::
    PASS: liberty-check top, 108 arcs within 1% or 0.5 ps
 
 The views of f44044d had failed that check on the hold of ``out_ready``
-(below). The view writer is the place-and-route tool's own timer. On the
-worst hold path from ``out_ready``, into the output FIFO's count, it times
-the fall from ``B2`` to ``Y`` of an AO33x2 (``_27668_``, whose ``A1`` and
-``B1`` share a net) at 35.6 ps at SS, where the open static timer that
-sign-off and the views' check use gives 43.8 ps, with the same input slew
-(35.8 ps), load (0.53 fF) and derate; both report the same table values for
-the cell's arcs. The writer's timer gives the path the view's value
-(318.69 ps of hold for a falling input at 20 ps), and the open timer
-310.38 ps. The correction, which had only raised tables, now sets every
-column of a table that lies more than 0.5 ps away from static timing at any
-point. It lowered ``out_ready``'s hold tables (SS -6.58 to -6.91 and -8.31 ps,
-TT -5.17 ps, FF -3.67 ps on the falling edge) and raised its setup tables as
-before (SS +11.51 and +4.76 ps, TT +1.29 and +5.16 ps, FF +3.46 ps). It also
-lowered the hold tables of some sample inputs by 0.42 to 0.79 ps (56 at SS,
-24 at TT), whose views lay just over 0.5 ps above static timing at some
-point. The tile's views needed no correction (0 of 1,984 tables at each
-corner). The power view gives 181.302 mW, the sign-off total, and
-134.032 mW for the chip's budget (every SRAM at the 3.5 mW estimate alone,
-an estimate).
+(below), which then failed a view on either side of static timing. The view
+writer is the place-and-route tool's own timer. On the worst hold path from
+``out_ready``, into the output FIFO's count, it times the fall from ``B2`` to
+``Y`` of an AO33x2 (``_27668_``, whose ``A1`` and ``B1`` share a net) at 35.6
+ps at SS, where the open static timer that sign-off and the views' check use
+gives 43.8 ps, with the same input slew (35.8 ps), load (0.53 fF) and derate;
+both report the same table values for the cell's arcs. The writer's timer
+gives the path the view's value (318.69 ps of hold for a falling input at 20
+ps), and the open timer 310.38 ps. The correction of 4c22f1f, which had only
+raised tables, set every column of a table that lay more than 0.5 ps away from
+static timing at any point, so it lowered ``out_ready``'s hold tables to the
+open timer's smaller values. The revision after release 1.1 withdraws that
+lowering: the views now bound both timers and keep the writer's larger hold
+(the run record Timing views bounding both timers). In 4c22f1f the correction
+lowered ``out_ready``'s hold tables (SS -6.58 to -6.91 and -8.31 ps, TT -5.17
+ps, FF -3.67 ps on the falling edge) and raised its setup tables as before (SS
++11.51 and +4.76 ps, TT +1.29 and +5.16 ps, FF +3.46 ps). It also lowered the
+hold tables of some sample inputs by 0.42 to 0.79 ps (56 at SS, 24 at TT),
+whose views lay just over 0.5 ps above static timing at some point. The tile's
+views needed no correction (0 of 1,984 tables at each corner). The power view
+gives 181.302 mW, the sign-off total, and 134.032 mW for the chip's budget
+(every SRAM at the 3.5 mW estimate alone, an estimate).
 
 Checksums from the manifest, of which the Liberty views differ from those of
 f44044d by the correction, and the GDS only in the dates of its library and
@@ -184,9 +187,9 @@ LEF-against-layout checks passed. The top's Liberty check failed::
 
 The four are the hold of ``out_ready``, which the views give 3.8 to 8.5 ps
 larger than static timing of the routed slice: the views ask the hub to hold
-``out_ready`` longer than the layout needs, which is pessimistic, not
-optimistic. The views' correction raises tables that lie below static timing
-and never lowers one, so these stay as written. As in release 1.0 the setup
+``out_ready`` longer than the open timer finds necessary. The views'
+correction of that revision raised tables that lay below static timing and
+never lowered one, so these stayed as written. As in release 1.0 the setup
 tables of ``out_ready`` were raised (SS +11.51 and +4.76 ps, TT +1.29 and
 +5.16 ps, FF +3.46 ps on the falling edge), and their check passes, for
 example::

@@ -18,8 +18,9 @@ both levels (SIGNOFF PASS grebe_tile: 28 passed; SIGNOFF PASS grebe_bf: 30
 passed). Continuous integration passed on another fresh clone. The run record
 Release 1.1 runs gives the verdict lines. Revision 4c22f1f builds the layouts
 of the first release 1.1 candidate, f44044d, byte for byte; it differs from
-it in the views' correction, which now lowers a table as well as raising one,
-so that the views' own check passes (section Release 1.1).
+it in the views' correction. Since then the views bound both the view
+writer's timer and static timing of the layout, and their check fails a view
+on the optimistic side of static timing (section Release 1.1).
 Release 1.1 passes the crosstalk check at both levels, which release 1.0
 failed on setup, and cuts the top's hold cells and added cells (section
 Release 1.1 below). Release 1.0 stays buildable from its tag `release-1.0`
@@ -55,7 +56,7 @@ figure is named in the run column.
 | DRC, router markers | none beyond a stock block's | 0, in 36 of the tile's 70 windows | 0, in 320 of the top's 1,600 windows, with 144,420 markers of 14 stock rules not judged | drc, routing |
 | scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
 | bit-slice report | every lane register in its band | pass, 2,816 registers | pass, `u_tile0` to `u_tile7` | `make tile-bitslice-final`, `make top-bitslice` |
-| timing views against the routed layout | within 1% or 0.5 ps | pass, 84 arcs | pass, 108 arcs; `out_ready`'s setup tables raised by 1.29 to 11.51 ps and its hold tables lowered by 3.67 to 8.31 ps to static timing | `make tile-liberty-check`, `make views` |
+| timing views against the routed layout | no point more than 0.01 ps optimistic against static timing, none more than 2 ps or 2% beyond the more pessimistic timer | pass, 932 points of 84 arcs | pass, 1,160 points of 108 arcs; `out_ready`'s setup raised by up to 11.75 ps, its hold kept 3.7 to 8.3 ps above static timing | `make tile-liberty-check`, `make top-liberty-check` (the run record Timing views bounding both timers) |
 | line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
 | bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
@@ -155,15 +156,18 @@ The first candidate's views failed their own Liberty check on the hold of
 `out_ready`: the place-and-route tool's timer, which writes the views, times
 one early arc on that path (an AO33x2 in the output FIFO's count) 8 ps
 shorter than the open static timer that sign-off and the check use, so the
-written hold lay up to 8.3 ps above static timing of the layout. The views'
-correction, which had only raised tables, now sets any table more than
-0.5 ps away from static timing to it, raising or lowering, and the check
-passes on all 108 arcs.
+written hold lay up to 8.3 ps above static timing of the layout. Revision
+4c22f1f set such tables to static timing, lowering them. The views now bound
+both timers instead: check tables and late clock-to-output tables take the
+larger value, early ones the smaller, so `out_ready`'s hold keeps the
+writer's value. Their check fails a view more than 0.01 ps on the optimistic
+side of static timing, or more than 2 ps or 2% beyond the more pessimistic
+timer (the integration notes, section Timing views).
 
 | Figure | Release 1.0 | Release 1.1 | Run |
 |---|---|---|---|
 | sign-off verdict, tile and top | PASS, PASS | PASS, PASS | clean `make signoff` |
-| timing views against the routed layout | pass, 108 arcs | pass, 108 arcs | `make views` |
+| timing views against the routed layout | pass, 108 arcs | pass, 108 arcs at 4c22f1f; 1,160 points bounding both timers since | `make views`, `make top-liberty-check` |
 | setup slack, SS, tile and top | +31.2 ps, +86.9 ps | +42.2 ps, +120.1 ps | slack, clean `make signoff` |
 | hold slack, FF, tile and top | +10.3 ps, +8.6 ps | +10.3 ps, +10.3 ps | slack, clean `make signoff` |
 | tile setup at SS with coupling (without) | -47.06 ps (+25.70 ps) | +2.49 ps (+39.09 ps) | `make crosstalk-tile`, runs x1 and x2 |
@@ -293,17 +297,23 @@ which may be a link to a cache folder.
 
 ## Open items
 
-- The view writer leaves out paths through an arc between two outputs of
-  one cell (the kit's full adders time `SN` from `CON`), which made the
-  written setup of `out_ready` 4.0 to 12.9 ps too small, and its timer reads
-  one early arc on `out_ready`'s hold path 8 ps shorter than the open static
-  timer, which made the written hold up to 8.3 ps too large. `make views`
-  sets such tables to static timing of the routed slice, raising or
-  lowering them; `out_ready`'s tables and some sample inputs' hold tables
-  (by at most 0.79 ps) needed it. The correction rests on the open static
-  timer that the views' check also uses, and the check samples between table
-  points so that it does not read the corrected values back. Why the two
-  timers differ on that arc was not traced.
+- The two timers differ on `out_ready`'s hold. The view writer's timer
+  times the fall from `B2` to `Y` of an AO33x2 whose `A1` and `B1` share a
+  net at 35.6 ps at SS, the open static timer at 43.8 ps, with the same slew
+  (35.8 ps), load (0.53 fF) and derate, so the written hold lies 6.6 to
+  8.3 ps above static timing at SS, 5.2 ps at TT and 3.7 ps at FF. The cause
+  in the writer's timer was not traced. The open timer takes the cell's
+  table for `A1` low (46.08 ps before derate), which that net does not
+  allow; the least table that can occur gives 50.95 ps, and a
+  transistor-level simulation of the cell 50.84 ps, so both timers are
+  early on this arc. The views keep the writer's larger hold (the run record
+  Timing views bounding both timers). The writer also leaves out paths
+  through an arc between two outputs of one cell, which makes the written
+  setup of `out_ready` up to 11.75 ps too small; the correction raises it.
+- With parasitics read, the open static timer keeps the port load that a
+  net was reduced with and takes a later `set_load` only where it is larger.
+  The views' correction and check therefore time each output load with the
+  parasitics read again.
 - Six mutants survive, each with the reason no legal input shows it (the
   verification document, under Surviving mutants).
 - The SRAM's timing and power views are estimates: a typical-only Liberty
