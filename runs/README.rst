@@ -56,4 +56,6 @@ b19    grebe_bf    ECO, final            +37.5   0        +7.7   0         0    
 b20    grebe_bf    ECO, final            +86.8   0        +10.9  0         0       .         on t11, +23.51 ps with coupling (coupled-setup)
 x3     both        crosstalk check       +23.5   .        +10.2  .         .       .         release 1.2 with coupling, tile +46.4, +6.2
 v1     both        timing views          .       .        .      .         .       .         views bound both timers (views-bounds)
+c8     both        clean make signoff    +66.0   0        +10.7  0         0       4,103     74ea70a, SIGNOFF PASS at both levels (release-1.2)
+c9     both        views, release bars   +66.0   0        +10.7  0         0       4,103     views bound both timers, release 1.2
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

@@ -9,61 +9,59 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: release 1.1, at revision 4c22f1f (tag `release-1.1`).** A fresh
-clone of that revision ran `make signoff` in one piece (SIGNOFF PASS for the
-tile, `signoff/grebe_tile.toml`, and for the top, `signoff/grebe_bf.toml`,
-with every own check passing, the crosstalk check included), then `make views`,
-whose checks all passed, and `make release`, which passed the release bars at
-both levels (SIGNOFF PASS grebe_tile: 28 passed; SIGNOFF PASS grebe_bf: 30
-passed). Continuous integration passed on another fresh clone. The run record
-Release 1.1 runs gives the verdict lines. Revision 4c22f1f builds the layouts
-of the first release 1.1 candidate, f44044d, byte for byte; it differs from
-it in the views' correction. Since then the views bound both the view
-writer's timer and static timing of the layout, and their check fails a view
-on the optimistic side of static timing (section Release 1.1).
-Release 1.1 passes the crosstalk check at both levels, which release 1.0
-failed on setup, and cuts the top's hold cells and added cells (section
-Release 1.1 below). Release 1.0 stays buildable from its tag `release-1.0`
-(revision bf792af). No limit stands open: `signoff/pending` holds no row. The
-RTL is frozen at revision f087a0c, and the testbench is the one the locked
-limits hold. The chip team's reference is the integration notes
-(`doc/integration.rst`).
+**Status: release 1.2, at revision eb419c0 (tag `release-1.2`).** A fresh
+clone of revision 74ea70a, whose layouts and checks the release revision
+keeps, ran `make signoff` in one piece: SIGNOFF PASS for the tile
+(`signoff/grebe_tile.toml`, 27 passed) and for the top
+(`signoff/grebe_bf.toml`, 29 passed), and every own check passed, the
+crosstalk check at SS and FF included. The same clone, brought to the release
+revision, which adds the views' bounds and their check and changes no input
+of a layout stage, then ran `make views`, the tile's corrected views and
+their check, and `make release` (section Release 1.2, and the run record
+Release 1.2 runs, which gives the verdict lines). Continuous integration
+passed on another fresh clone (10 of 10 steps). Release 1.2 raises the slack
+with coupling above 10 ps at both levels, and its views bound both the view
+writer's timer and static timing of the layout. Release 1.1 stays buildable
+from its tag `release-1.1` (revision 4c22f1f), and release 1.0 from
+`release-1.0` (revision bf792af). No limit stands open: `signoff/pending`
+holds no row. The RTL is frozen at revision f087a0c, and the testbench is
+the one the locked limits hold. The chip team's reference is the integration
+notes (`doc/integration.rst`).
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` at 4c22f1f (the run record
-Release 1.1 runs), whose `--record` runs wrote `runs/signoff.csv` (the same
-figures as the clean run at f44044d), unless the run column names another
-step. The sign-off command's check that made a
+Every figure comes from the clean `make signoff` at 74ea70a (the run record
+Release 1.2 runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
+run column names another step. The sign-off command's check that made a
 figure is named in the run column.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | `make signoff` |
 | release bars | SIGNOFF PASS with `--release` | PASS | PASS | `make release` |
-| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +42.2 ps | +120.1 ps | slack |
-| hold slack, FF | at least 0 | +10.3 ps | +10.3 ps | slack |
-| flat timing across the levels | at least 0 | | setup +39.1 ps, hold +10.7 ps | `make flat-timing` |
-| setup at SS and hold at FF with coupling between wires | at least 0 | setup +2.49 ps, hold +4.23 ps | setup +5.91 ps, hold +6.00 ps | `make crosstalk-tile`, `make crosstalk-top` |
-| port registers from the mean clock arrival, as the sign-off command's clocks check measures it, at the corner it reports | at most 30 ps | 23.3 ps | 11.2 ps | clocks |
-| clock-pin slew, typical | at most 60 ps | 45.3 ps | 28.3 ps | clocks |
-| SLVT share of cells | at most 25% | 10.2% | 11.3% | floorplan check, final layouts |
+| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +80.3 ps | +66.0 ps | slack |
+| hold slack, FF | at least 0 | +8.7 ps | +10.7 ps | slack |
+| flat timing across the levels | at least 0 | | setup +75.4 ps, hold +9.5 ps | `make flat-timing` |
+| setup at SS and hold at SS and FF with coupling between wires | at least 0 (setup at least +10 ps) | setup +46.39 ps, hold +16.36 and +6.18 ps | setup +23.51 ps, hold +23.64 and +10.16 ps | `make crosstalk-tile`, `make crosstalk-top` |
+| port registers from the mean clock arrival, as the sign-off command's clocks check measures it, at the corner it reports | at most 30 ps | 14.1 ps | 21.8 ps | clocks |
+| clock-pin slew, typical | at most 60 ps | 45.2 ps | 30.9 ps | clocks |
+| SLVT share of cells | at most 25% | 16.1% | 9.5% | floorplan check, final layouts |
 | starting utilization | 58% tile, 52% top | 57.4% | 52.1% | floorplan check |
 | outline | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan check |
 | outline goal | 6,410 um2 tile, 154,000 um2 top | 6,408 um2 | 153,988 um2 | goals |
 | plain channels between tiles | at most 10 um | | 4.34 um in pairs, 7.9 um between rows | floorplan check |
-| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.30% | 1.49% | ir |
+| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.31% | 1.44% | ir |
 | DRC, router markers | none beyond a stock block's | 0, in 36 of the tile's 70 windows | 0, in 320 of the top's 1,600 windows, with 144,420 markers of 14 stock rules not judged | drc, routing |
 | scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
 | bit-slice report | every lane register in its band | pass, 2,816 registers | pass, `u_tile0` to `u_tile7` | `make tile-bitslice-final`, `make top-bitslice` |
-| timing views against the routed layout | no point more than 0.01 ps optimistic against static timing, none more than 2 ps or 2% beyond the more pessimistic timer | pass, 932 points of 84 arcs | pass, 1,160 points of 108 arcs; `out_ready`'s setup raised by up to 11.75 ps, its hold kept 3.7 to 8.3 ps above static timing | `make tile-liberty-check`, `make top-liberty-check` (the run record Timing views bounding both timers) |
+| timing views against the routed layout | no point more than 0.01 ps optimistic against static timing, none more than 2 ps or 2% beyond the more pessimistic timer | pass, 932 points of 84 arcs | pass, 1,132 points of 108 arcs; `out_ready`'s hold kept above static timing, as the writer gives it | `make tile-liberty-check`, `make top-liberty-check` (the run record Timing views bounding both timers) |
 | line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
 | bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | mutants |
-| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,561 placed | 14,408 synthesized, 26,817 placed, 12,630 of them added by the flow | size, placement, `make top-added-cells` |
-| cells of the slice, placed | estimate 213,000 | | 223,305 (top and eight tiles) | placement |
-| power, workload, TT | | 8.4 mW | 181.3 mW, SRAMs at 3.5 mW each and by their Liberty tables; 134.0 mW with the SRAMs at the 3.5 mW estimate alone, the figure for the chip's budget (estimate) | power, power view |
+| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,149 placed | 14,408 synthesized, 26,171 placed, 11,942 of them added by the flow | size, placement, `make top-added-cells` |
+| cells of the slice, placed | estimate 213,000 | | 219,363 (top and eight tiles) | placement |
+| power, workload, TT | | 8.6 mW | 182.2 mW, SRAMs at 3.5 mW each and by their Liberty tables; 134.9 mW with the SRAMs at the 3.5 mW estimate alone, the figure for the chip's budget (estimate) | power, power view |
 
 Timing rests on the SRAM's typical-only view derated by 10%, so the read
 paths, the SRAM power and the drop are estimates. A DRC run covers a sample
@@ -79,27 +77,27 @@ against the limit.
 
 ## Release 1.2
 
-Release 1.2 is revision REL12_COMMIT (tag `release-1.2`). It raises the
+Release 1.2 is revision eb419c0 (tag `release-1.2`). It raises the
 slack with coupling at both levels above 10 ps, times hold with coupling at SS
 as well as at FF, makes the timing views bound both the view writer's timer
 and static timing, makes the crosstalk check show that coupling is on, and
 derives the tile's read-data budget from the SRAM clock lead that the top
 builds. The RTL and the testbench are those of release 1.0. Release 1.1 stays
 buildable from its tag. The figures of release 1.2 come from the clean
-`make signoff` of REL12_SIGNOFF and the `make views` of the release revision
+`make signoff` of 74ea70a and the `make views` of the release revision
 (the run record Release 1.2 runs).
 
 | Target | Release 1.1 | Release 1.2 | Met |
 |---|---|---|---|
 | setup with coupling at SS, tile and top, at least +10 ps | +2.49 ps, +5.91 ps | +46.39 ps, +23.51 ps | yes |
 | hold with coupling at FF and at SS, each level, at least 0 | FF only: +4.23 ps, +6.00 ps | FF +6.18 ps, +10.16 ps; SS +16.36 ps, +23.64 ps | yes |
-| views: no arc or table more optimistic than static timing | 4 `out_ready` and 80 `in_data` hold tables lowered to it | VIEWS_RESULT | VIEWS_MET |
+| views: no arc or table more optimistic than static timing | 4 `out_ready` and 80 `in_data` hold tables lowered to it | every corrected table bounds static timing and the writer at every sampled point; see the run record Release 1.2 runs for the check's verdicts | yes, at every corner of both levels (1,132 points of 108 arcs at the top, 932 of 84 in the tile) |
 | crosstalk check's self-tests, each failing for its own reason | two, both failing for other reasons | four | yes |
 | tile read-data `-min` against the lead built at the top | 100 ps budget, 78 ps possible | 30 ps, covering a lead of 154.9 ps at SS (highest built 134.5 ps) | yes |
-| tile cells placed, at most 24,761 | 24,561 | 24,148 | yes |
+| tile cells placed, at most 24,761 | 24,561 | 24,149 | yes |
 | top cells added by the flow, at most 13,000 | 12,630 | 11,942 | yes |
-| slice placed cells, at most 225,000 | 223,305 | 219,355 | yes |
-| everything release 1.1 passed still passes | all pass | REL12_ALLPASS | REL12_ALLPASS_MET |
+| slice placed cells, at most 225,000 | 223,305 | 219,363 | yes |
+| everything release 1.1 passed still passes | all pass | all pass, except that the tiles' power by group rises further (8.6114 mW a tile) | yes, apart from power, which release 1.1 already missed |
 
 | Figure | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|
@@ -116,11 +114,18 @@ buildable from its tag. The figures of release 1.2 come from the clean
 | SRAM leads, SS and FF | 102.9 to 117.7 ps, 52.9 to 72.4 ps | 110.8 to 134.5 ps, 59.7 to 78.2 ps | `make sram-lead` |
 | `sram-lead` band, SS and FF | 6 to 154 ps, 31 to 160 ps | 0 to 154 ps, 30 to 156 ps | `make sram-lead` |
 | tile power, workload, TT | 8.4209 mW | 8.6114 mW | power, clean `make signoff` |
-| slice power, workload, TT | 181.3 mW | REL12_POWER | power, clean `make signoff` |
+| slice power, workload, TT | 181.3 mW | 182.2 mW | power, clean `make signoff` |
 
 The changes, each with its run record:
 
-1. Views (the run record Release 1.2 runs, section Timing views). VIEWS_TEXT
+1. Views (the run record Release 1.2 runs, section Timing views). Each view now bounds both the view writer's timer and static
+   timing of the layout: check tables and late clock-to-output tables take the
+   larger value, early ones the smaller, at every column and between columns.
+   The check fails a view that is optimistic against static timing at any
+   sampled point, or more than 2 ps or 2% beyond the more pessimistic timer.
+   The integration notes (section Timing views) say why. An ngspice run of the
+   kit's AO33x2 shows that both timers are early on `out_ready`'s arc (run
+   record Timing views bounding both timers).
 2. Tile coupled setup (Coupled setup margin at both levels). The tile now
    repairs setup with the coupling terms after global routing, at a margin of
    30 ps, and its scan flops may be resized, so the holding registers that
@@ -326,7 +331,7 @@ which may be a link to a cache folder.
   10,000), the write-bus repeaters (3,086 against 1,100) and the partial-bus
   repeaters (2,684 against 500). Under the coupling terms the buses need
   their repeaters for delay, not for slew. The slice's placed cells now meet
-  that release's target (219,355 against 221,000).
+  that release's target (219,363 against 221,000).
 - The power by group stays above release 1.0's in the tiles, and more so in
   release 1.2: 8.6114 mW a tile against 8.4132 mW (8.4209 mW in release 1.1),
   1.59 mW for the eight. The repair with the coupling terms after global
