@@ -79,10 +79,10 @@ Release bars
 
    SIGNOFF PASS grebe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's release run was still going when this record was written; its
-verdict is in the line below once the run ended.
+   SIGNOFF PASS grebe_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-TOP_RELEASE_VERDICT
+The lock (3 of 3 items) and the record (16 of 16) were compared at both
+levels. The run took 86 minutes beside the views.
 
 Continuous integration
 ----------------------
