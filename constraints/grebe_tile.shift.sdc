@@ -23,9 +23,9 @@ set outside [at_mean_arrival clk]
 
 # sram read data, west
 set read_data [get_ports {rd_data_even[*] rd_data_odd[*]}]
-set_input_delay {*}$outside -max 2400 $read_data
-# min covers an SRAM clock lead of up to 154.9 ps at SS (constraints document, section Read data)
-set_input_delay {*}$outside -min 30 $read_data
+set_input_delay {*}$outside -max 2500 $read_data
+# min at the full 25 ps margin over the highest SRAM clock lead (constraints document, section Read data)
+set_input_delay {*}$outside -min 25 $read_data
 
 # sequencer, ring, reset and scan inputs, south
 set registered_inputs [get_ports {rst_n tile_id[*] seq_run seq_start seq_block[*] seq_apply

@@ -113,15 +113,15 @@ The SRAM's access is budgeted at 305 ps at SS, and its output runs up to
 ==============  ====================  =====================================  ========
 Delay           Arrival               Arithmetic                             Budget
 ==============  ====================  =====================================  ========
-max             250 ps                -70.1 + 305 + 15                       240 ps
-min             25.4 ps               51.6 - (159.5 - 133.3)                 30 ps
+max             250 ps                -70.1 + 305 + 15                       250 ps
+min             25.4 ps               51.6 - (159.5 - 133.3)                 25 ps
 ==============  ====================  =====================================  ========
 
 The figures of the table are those of the layout of release 1.2, from the
 release 1.2 layout's flow run, at SS. The maximum takes the smallest lead over
 a tile's registers, 70.1 ps from SRAM 7 even to ``u_tile7``, whose registers
 are clocked 44.1 ps before those of ``u_port7`` (the top's stage report after
-the repair round). It lies 10 ps over the budget. Static timing takes the
+the repair round), and the budget is that arrival. Static timing takes the
 access as 218 x 1.10 = 240 ps, not 305 ps, and gives the read paths of that
 layout at least 618.5 ps of setup slack at the tile pins.
 
@@ -148,21 +148,22 @@ port's registers at SS, and the sum 196.2 - 134.5 - 6.6 = 55.1 ps comes
 within 4.1 ps of the flat timing, which also derates the clock paths that the
 two do not share.
 
-The budget of 30 ps was first derived on the leads of release 1.1 (102.9 to
-117.7 ps at SS), with a margin of 25 ps over the highest lead, and it is kept
-for release 1.2. On the release 1.2 layout it lets SRAM 2 even lead by up to
-154.9 ps at SS and 156.4 ps at FF, so the margin over the highest lead built
-is 20.4 ps at SS and 78.2 ps at FF, and it still takes in the 140.6 ps that the
-global-route stage of the hold trial reached (floorplan document, section
-Clock tree). The last column of the table moves each SRAM's earliest read word
-by the rise of its lead to the highest lead plus 25 ps and keeps the
-earliest, that of SRAM 2 even (51.6 - 26.2 ps at SS, 109.4 - 26.2 ps at FF):
-a full 25 ps margin would take a budget of 25 ps.
-These leads set the upper end of the band that ``make sram-lead`` holds every
-SRAM to (verification document, section SRAM clock and gate-level
-simulation).
+The budget is the arrival at the covered lead, 25.4 ps rounded down to 25 ps:
+the last column of the table moves each SRAM's earliest read word by the rise
+of its lead to the highest lead plus 25 ps and keeps the earliest, that of
+SRAM 2 even (51.6 - 26.2 ps at SS, 109.4 - 26.2 ps at FF). Release 1.2
+applied 30 ps, derived on the lower leads of release 1.1, which left a margin
+of 20.4 ps over the highest lead built. The figures of the table come from the
+release 1.2 layout, and the budget was not measured again on the layout of
+release 1.3, whose leads are lower (106.8 to 128.5 ps at SS and 60.3 to
+78.1 ps at FF, ``make sram-lead`` of the release 1.3 flow). Where the earliest
+read word moves with the lead, as on the release 1.2 layout, the budget keeps
+at least 25 ps over them. The leads that the 30 ps budget covered (154.9 ps
+at SS, 156.4 ps at FF) still set the upper end of the band that
+``make sram-lead`` holds every SRAM to (verification document, section SRAM
+clock and gate-level simulation), 5 ps inside what the 25 ps budget covers.
 
-The tile has 970 - 240 = 730 ps from its pins to the holding registers.
+The tile has 970 - 250 = 720 ps from its pins to the holding registers.
 
 Resulting budgets
 ~~~~~~~~~~~~~~~~~
@@ -175,7 +176,7 @@ scale with the period. Tile ports have the same drivers and loads as the top's.
 Ports                                        Edge    func          shift
                                                      (min, max)    (max)
 ===========================================  ======  ============  ===========
-``rd_data_even``, ``rd_data_odd``            west    30, 240 ps    2400 ps
+``rd_data_even``, ``rd_data_odd``            west    25, 250 ps    2500 ps
 ``rst_n``, ``tile_id``, ``seq_*``,           south   0, 670 ps     6700 ps
 ``ring_in_*``, ``scan_en``, ``scan_in``
 ``rd_enable``, ``rd_addr_even``,             west    0, 670 ps     6700 ps
