@@ -81,12 +81,13 @@ ci:
 # its record, and the project's own checks. Every step runs. The tile's sign-off and checks run
 # beside the top's flow, and the top's checks beside its sign-off. The top's sign-off starts only
 # once the tile's has ended, since it requires that run to have passed the tile's GDS, and the
-# two sign-off runs never overlap.
-SIGNOFF_TILE_FLOW := tile-final tile-views
-SIGNOFF_TILE_CHECKS := signoff-tile tile-view-arcs tile-liberty-check check-floorplan-tile-final tile-bitslice \
+# two sign-off runs never overlap. Each level's crosstalk check follows its sign-off run, whose
+# constraints, parasitics and endpoint table it reads.
+SIGNOFF_TILE_FLOW := tile-final tile-views tile-view-arcs
+SIGNOFF_TILE_CHECKS := signoff-tile tile-liberty-check check-floorplan-tile-final tile-bitslice \
 	tile-bitslice-final scan-shift-tile fourstate crosstalk-tile
 SIGNOFF_TOP_CHECKS := check-floorplan-top check-floorplan-top-final top-bitslice sram-lead \
-	sram-clock scan-shift-top flat-timing crosstalk-top
+	sram-clock scan-shift-top flat-timing
 SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 
@@ -107,7 +108,7 @@ signoff:
 	@{ $(call signoff_lane,top-final); } & \
 	 { $(call signoff_lane,$(SIGNOFF_TILE_CHECKS),SIGNOFF_RECORD=--record SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) CHECK_THREADS=2); } & \
 	 wait
-	@{ $(call signoff_lane,signoff-bf,SIGNOFF_RECORD=--record); } & \
+	@{ $(call signoff_lane,signoff-bf crosstalk-top,SIGNOFF_RECORD=--record); } & \
 	 { $(call signoff_lane,$(SIGNOFF_TOP_CHECKS),CHECK_THREADS=2); } & \
 	 wait
 	@passed=$$(grep -c '^pass ' $(SIGNOFF_STEPS_DIR)/summary); failed=$$(grep -c '^FAIL ' $(SIGNOFF_STEPS_DIR)/summary); \

@@ -78,7 +78,7 @@ $(HANDOFF_WORK)/grebe_bf.sdc: $(call stamp,handoff-views)
 	grep -v '^set_driving_cell' constraints/grebe_bf.func.sdc > $@
 
 HANDOFF_TYPICAL_LIBS = $$($(TOP_ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
-	$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+	$(abspath $(TILE_TYPICAL_LIB)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 
 $(HANDOFF_WORK)/grebe_bf_%.lib: $(HANDOFF_TOP_FINAL)/grebe_bf.def $(HANDOFF_WORK)/grebe_bf.sdc $(call stamp,handoff-views)
 	@mkdir -p $(@D)
@@ -92,7 +92,8 @@ $(HANDOFF_WORK)/grebe_bf_%.lib: $(HANDOFF_TOP_FINAL)/grebe_bf.def $(HANDOFF_WORK
 # and that search leaves out arcs between two outputs of one cell (the kit's full adders time
 # SN from CON). Its timer also reads some early gate arcs shorter than the open static timer.
 # Static timing of the routed level, in the same libraries, parasitics and constraints, is
-# measured at every column of each table and at the midpoints between columns, in four
+# measured at every column of each table, at the midpoints between columns and at the
+# transitions and loads that the constraints of both modes set at the view's ports, in four
 # sessions a corner, and each table is moved to bound both timers: check tables and late
 # clock-to-output tables take the larger value, early ones the smaller. arcs/CORNER.rpt lists
 # the moved tables. The slice's hand-off views are the corrected ones. The tile's views, which
@@ -106,15 +107,44 @@ handoff_upper = $(if $(filter slow,$(1)),SLOW,$(if $(filter fast,$(1)),FAST,TYPI
 HANDOFF_LIBS_ORFS = $(TOP_STAGE_ORFS) FLOW_VARIANT=final TYPICAL_LIB_FILES="$(HANDOFF_TYPICAL_LIBS)"
 TILE_ARC_LIBS_ORFS = $(TILE_FINAL_ORFS)
 
+HANDOFF_ARC_MODES := func shift
+handoff_arc_constraints = $(foreach mode,$(HANDOFF_ARC_MODES),$(1)/$(2).$(mode).constraints)
+
 $(eval $(call stamp_rule,handoff-arcs,flow/common/view_arcs.py flow/common/view_arcs.tcl))
 
-$(HANDOFF_ARCS)/%.points: $(HANDOFF_WORK)/grebe_bf_%.lib $(call stamp,handoff-arcs)
-	@mkdir -p $(@D)
-	$(PYTHON) flow/common/view_arcs.py points --liberty $< --out $@
+# the written view of a corner alone in a wrapper, which reads each mode's constraints with
+# their drivers: arcs folder, corner, written view, variable of the libraries' command, level
+define view_arc_wrapper
+$(1)/$(2).wrapper.v: $(3) $(call stamp,handoff-arcs)
+	@mkdir -p $(1)
+	$(PYTHON) flow/common/view_arcs.py wrapper --liberty $(3) --out $$@
+endef
 
-$(TILE_VIEW_ARCS)/%.points: $(TILE_VIEWS)/grebe_tile_%.lib $(call stamp,handoff-arcs)
+# the same, and the mode
+define view_arc_constraints
+$(1)/$(2).$(6).constraints: $(1)/$(2).wrapper.v constraints/$(5).$(6).sdc $(3) $(call stamp,handoff-arcs)
+	LIB_FILES="$$$$($$($(4)) print-$(call handoff_upper,$(2))_LIB_FILES \
+			| sed -n 's/^$(call handoff_upper,$(2))_LIB_FILES: //p') $(abspath $(3))" \
+		NETLISTS=$(abspath $(1)/$(2).wrapper.v) TOP=$(5)_view SDC=$(CURDIR)/constraints/$(5).$(6).sdc \
+		CONSTRAINTS_OUT=$$@.new \
+		timeout $(HANDOFF_ARC_TIMEOUT) $(HANDOFF_STA) -no_splash -threads 1 -exit flow/common/view_arcs.tcl \
+		> $(1)/$(2).$(6).constraints.log 2>&1 || { rm -f $$@.new; tail -5 $(1)/$(2).$(6).constraints.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_arc_wrapper,$(HANDOFF_ARCS),$(corner),$(HANDOFF_WORK)/grebe_bf_$(corner).lib)) \
+	$(foreach mode,$(HANDOFF_ARC_MODES),$(eval $(call view_arc_constraints,$(HANDOFF_ARCS),$(corner),$(HANDOFF_WORK)/grebe_bf_$(corner).lib,HANDOFF_LIBS_ORFS,grebe_bf,$(mode)))))
+$(foreach corner,$(TILE_VIEW_CORNERS),$(eval $(call view_arc_wrapper,$(TILE_VIEW_ARCS),$(corner),$(TILE_VIEWS)/grebe_tile_$(corner).lib)) \
+	$(foreach mode,$(HANDOFF_ARC_MODES),$(eval $(call view_arc_constraints,$(TILE_VIEW_ARCS),$(corner),$(TILE_VIEWS)/grebe_tile_$(corner).lib,TILE_ARC_LIBS_ORFS,grebe_tile,$(mode)))))
+
+$(HANDOFF_ARCS)/%.points: $(HANDOFF_WORK)/grebe_bf_%.lib $(call handoff_arc_constraints,$(HANDOFF_ARCS),%) $(call stamp,handoff-arcs)
 	@mkdir -p $(@D)
-	$(PYTHON) flow/common/view_arcs.py points --liberty $< --out $@
+	$(PYTHON) flow/common/view_arcs.py points --liberty $< \
+		--constraints $(call handoff_arc_constraints,$(HANDOFF_ARCS),$*) --out $@
+
+$(TILE_VIEW_ARCS)/%.points: $(TILE_VIEWS)/grebe_tile_%.lib $(call handoff_arc_constraints,$(TILE_VIEW_ARCS),%) $(call stamp,handoff-arcs)
+	@mkdir -p $(@D)
+	$(PYTHON) flow/common/view_arcs.py points --liberty $< \
+		--constraints $(call handoff_arc_constraints,$(TILE_VIEW_ARCS),$*) --out $@
 
 # one session: arcs folder, corner, chunk, written view, variable of the libraries' command,
 # netlist, top module, parasitics, constraints
@@ -141,23 +171,27 @@ $(HANDOFF)/grebe_bf_%.lib: $(HANDOFF_WORK)/grebe_bf_%.lib $(foreach chunk,$(HAND
 	@mkdir -p $(@D)
 	$(call view_arc_merge,$(HANDOFF_ARCS),$*)
 	$(PYTHON) flow/common/view_arcs.py correct --liberty $< --measured $(HANDOFF_ARCS)/$*.txt \
-		--out $@.new --report $(HANDOFF_ARCS)/$*.rpt
+		--constraints $(call handoff_arc_constraints,$(HANDOFF_ARCS),$*) --out $@.new --report $(HANDOFF_ARCS)/$*.rpt
 	mv $@.new $@
 
 $(TILE_VIEW_ARCS)/%.rpt: $(TILE_VIEWS)/grebe_tile_%.lib $(foreach chunk,$(HANDOFF_ARC_CHUNKS),$(TILE_VIEW_ARCS)/%.$(chunk).txt)
 	$(call view_arc_merge,$(TILE_VIEW_ARCS),$*)
 	$(PYTHON) flow/common/view_arcs.py correct --liberty $< --measured $(TILE_VIEW_ARCS)/$*.txt \
-		--out $(TILE_VIEW_ARCS)/grebe_tile_$*.lib --report $@.new
+		--constraints $(call handoff_arc_constraints,$(TILE_VIEW_ARCS),$*) --out $(TILE_VIEW_ARCS)/grebe_tile_$*.lib --report $@.new
 	mv $@.new $@
 
-# the tile's corrected views alone, for its Liberty check in the sign-off run; the written views
-# are taken as they stand, so that no view session starts from here
+$(TILE_VIEW_ARCS)/grebe_tile_%.lib: $(TILE_VIEW_ARCS)/%.rpt
+	@test -f $@
+
+# the tile's corrected views, which the top's flow, its sign-off and its checks read; run in
+# parallel here, once the written views stand: the four sessions of each of the three corners at
+# once, since the top's flow waits for them. A written view that changed is measured again.
 .PHONY: tile-view-arcs
 HANDOFF_ARC_JOBS ?= 4
+TILE_ARC_JOBS ?= 12
 tile-view-arcs:
 	@$(call liberty_missing,$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEWS)/grebe_tile_$(corner).lib),tile-view-arcs)
-	$(MAKE) --no-print-directory -j$(HANDOFF_ARC_JOBS) $(foreach corner,$(TILE_VIEW_CORNERS),-o $(TILE_VIEWS)/grebe_tile_$(corner).lib) \
-		$(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_ARCS)/$(corner).rpt)
+	$(MAKE) --no-print-directory -j$(TILE_ARC_JOBS) $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_ARCS)/$(corner).rpt)
 	@tail -qn 1 $(foreach corner,$(TILE_VIEW_CORNERS),$(TILE_VIEW_ARCS)/$(corner).rpt)
 
 # the top's parasitics, written by the session of the same corner's timing view

@@ -94,3 +94,60 @@ and was not taken; release 1.1 keeps the round of revision f44044d. What
 limits the target is the coupled setup of the tile's buses: the cells that the
 repair moved to faster flavours are on those paths, and slowing the cells
 around them costs the same buses coupled slack through their timing windows.
+
+Release 1.3: the cost of the read-data budget and the repair margin
+===================================================================
+
+Release 1.2 raised the tile's power on the workload at TT to 8.6114 mW (from
+8.4209 mW in release 1.1), its SLVT share from 10.2% to 16.1% and its hold
+buffers from 1,096 to 1,727. Two changes came together in that release: the
+read-data ``-min`` fell from 100 to 30 ps, and setup with the coupling terms
+was repaired after global routing at a margin of 30 ps. Each run below is a
+full tile flow from the netlist, with the tile's sign-off power check
+(``signoff run signoff/grebe_tile.toml --only power``) on its final layout.
+Cells are placed cells with the tie cell, SLVT is the share of those cells,
+and hold buffers are the cells named ``hold*``. Slack is the crosstalk check's
+at SS, or the routed round's where marked.
+
+==========================================  ======  =====  =====  ==============  ============  =========
+Run                                         Cells   SLVT   Hold   Setup, coupled  Setup, plain  Power
+==========================================  ======  =====  =====  ==============  ============  =========
+release 1.2 (-min 30, margin 30)            24,149  16.1%  1,727  +46.39          +75.97        8.6114 mW
+release 1.2 with -min 100                   23,560  15.4%  1,081  +52.9 (round)   +78.9         8.4443 mW
+every clock net spaced, -min 25, -max 250   24,332  15.1%  1,776  +46.8 (round)   +71.7         8.5972 mW
+as above, delay cells and recovery          23,746  6.4%   1,195  +22.29          +50.56        8.2866 mW
+==========================================  ======  =====  =====  ==============  ============  =========
+
+The second row separates the two causes. With the read-data ``-min`` of
+release 1.1 and the margin of release 1.2, the hold buffers fall back to
+1,081 and the power to 8.4443 mW, while the SLVT share stays at 15.4%. The
+646 extra hold buffers of release 1.2 and 0.167 mW of its power are
+therefore the read-data budget's; the SLVT share is the margin's. On the
+power check's instance table, the hold buffers of release 1.2 with
+``-min 100`` take 0.065 mW, and those of the third row 0.192 mW: the
+read-data hold paths toggle with every SRAM read.
+
+The third row is the release 1.3 tile before the two power measures: every
+clock net at double spacing and the read-data budgets as the constraints
+document derives them (-min 25, -max 250 ps). The fourth row adds them:
+
+- Hold repair takes the kit's delay cells (HB1xp67 to HB4xp67, RVT) from
+  the clock tree on, as the top's repair already did. One delay cell stands
+  in for a chain of BUFx2 cells. The 1,195 hold cells are 1,111 HB1xp67,
+  33 HB2xp67, 48 HB3xp67 and 3 HB4xp67, and take 0.048 mW.
+- After the routed round, cells go one threshold voltage slower (SLVT to
+  LVT, then LVT to RVT) where setup with the coupling terms keeps 30 ps
+  through every pin of the cell (``flow/common/threshold_recovery.tcl``).
+  Clock-tree cells, clock gates and hold cells are left as they are. The
+  flavours share pins and outline, so no wire moves. It slowed 2,164 of
+  3,456 SLVT candidates and 3,358 of 6,037 LVT candidates. The logic's
+  power fell from 2.840 to 2.732 mW and the leakage from 0.045 to 0.027 mW.
+
+Setup with coupling ends at +22.29 ps, under the 30 ps that each swap keeps
+locally: a slower cell moves its edges into the timing windows of the nets
+beside it, as attempt 2 above found. It stays above the +10 ps floor and
+above the 15 ps at which the recovery stops the flow. Hold with coupling is
++5.59 ps at SS and +5.56 ps at FF.
+
+The tile's power, 8.2866 mW, is below that of release 1.0 (8.4132 mW) and
+0.32 mW below release 1.2's, 2.6 mW for the eight tiles.

@@ -23,7 +23,7 @@ model = ["macros/fakeram7_64x256.sv"]
 name = "grebe_tile"
 lef = "build/grebe_tile/views/grebe_tile.lef"
 gds = "build/grebe_tile/final/grebe_tile.gds"
-lib = { slow = "build/grebe_tile/views/grebe_tile_slow.lib", fast = "build/grebe_tile/views/grebe_tile_fast.lib", typical = "build/grebe_tile/views/grebe_tile_typical.lib" }
+lib = { slow = "build/grebe_tile/views/arcs/grebe_tile_slow.lib", fast = "build/grebe_tile/views/arcs/grebe_tile_fast.lib", typical = "build/grebe_tile/views/arcs/grebe_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, "scan_in*" = 0, "u_tile*/scan_in*" = 0 }

@@ -8,14 +8,15 @@ setup or hold that is too small. The writer's timer also reads some early gate a
 than the open static timer (an AO33x2 on out_ready's hold path, 8 ps at SS), so where it is
 the more pessimistic of the two its value is kept.
 
-'points' lists, for each port with tables, the table columns and the midpoints between them;
-flow/common/view_arcs.tcl times the routed level at those points; 'correct' moves each table
-so that its first row (no clock transition, as in the session that wrote the view) bounds both
-timers: setup, hold and late clock-to-output tables take the larger value at every column,
-early clock-to-output tables the smaller. Where linear interpolation between two columns
-would still fall on the optimistic side of static timing at a point timed between them (a
-midpoint, or a column of another table of the port), both columns are moved by the
-shortfall. Every row of a column moves with its first row.
+'points' lists, for each port with tables, the table columns, the midpoints between them and
+the transitions and loads that the constraints set at the port of the view (timed by
+flow/common/view_arcs.tcl on a wrapper of the view); the same script times the routed level
+at those points. 'correct' moves each table so that its first row (no clock transition, as in
+the session that wrote the view) bounds both timers: setup, hold and late clock-to-output
+tables take the larger value at every column, early clock-to-output tables the smaller. Where
+linear interpolation between two columns, or extrapolation beyond the outer ones, would still
+fall on the optimistic side of static timing at a point timed there, both columns of that
+segment are moved by the shortfall. Every row of a column moves with its first row.
 """
 import argparse
 import math
@@ -102,6 +103,8 @@ def axes(templates, table, path):
     columns = [float(value) for value in template["index_2"].split(",")]
     if rows[0] != 0:
         sys.exit(f"FAIL: {path}: template {table['template']} has no row at zero clock transition")
+    if len(columns) < 2:
+        sys.exit(f"FAIL: {path}: template {table['template']} has fewer than two columns")
     return rows, columns
 
 
@@ -139,16 +142,72 @@ def check_sides(tables, path):
                      "so one table would have to bound both the early and the late arrival")
 
 
+def wrapper(args):
+    """A module that holds the view's cell alone, for a session that reads the constraints on it."""
+    text = open(args.liberty).read()
+    cell = re.search(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)
+    if not cell:
+        sys.exit(f"FAIL: no cell in {args.liberty}")
+    ports = {}
+    for name, direction in re.findall(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*direction\s*:\s*(\w+)', text, re.M):
+        found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, bit = (found.group(1), int(found.group(2))) if found else (name, None)
+        entry = ports.setdefault(base, [direction, []])
+        if entry[0] != direction:
+            sys.exit(f"FAIL: {args.liberty}: bus {base} has pins of both directions")
+        if bit is not None:
+            entry[1].append(bit)
+    if not ports:
+        sys.exit(f"FAIL: no pins in {args.liberty}")
+    name = cell.group(1)
+    with open(args.out, "w") as out:
+        out.write(f"module {name}_view ({', '.join(ports)});\n")
+        for base, (direction, bits) in ports.items():
+            width = f"[{max(bits)}:{min(bits)}] " if bits else ""
+            out.write(f"  {direction} {width}{base};\n")
+        out.write(f"  {name} u_view ({', '.join(f'.{base}({base})' for base in ports)});\n")
+        out.write("endmodule\n")
+    print(f"{args.out}: {len(ports)} ports of {name}")
+
+
+def read_constraints(paths):
+    """Transitions (ps) at each input and loads outside the pin (fF) at each output that the
+    constraints of every mode set."""
+    found = {}
+    for path in paths:
+        lines = open(path).read().splitlines()
+        if not lines or not lines[-1].startswith("end "):
+            sys.exit(f"FAIL: {path} is incomplete")
+        for line in lines[:-1]:
+            fields = line.split()
+            if len(fields) < 3 or fields[0] not in ("input", "output"):
+                sys.exit(f"FAIL: {path}: unparsed line '{line}'")
+            kind, values = found.setdefault(fields[1], (fields[0], set()))
+            values.update(float(shown(float(value))) for value in fields[2:])
+        if len(lines) - 1 != int(lines[-1].split()[1]):
+            sys.exit(f"FAIL: {path}: count does not match")
+    return found
+
+
+def constraint_points(constraints, table, path):
+    entry = constraints.get(table["pin"])
+    if entry is None or entry[0] != table["kind"]:
+        sys.exit(f"FAIL: {path}: the constraints give no {table['kind']} values of {table['pin']}")
+    return entry[1]
+
+
 def points(args):
     lines, templates, tables = parse(args.liberty)
     if not any(table["kind"] == "input" for table in tables):
         sys.exit(f"FAIL: no input check tables in {args.liberty}")
     check_sides(tables, args.liberty)
+    constraints = read_constraints(args.constraints)
     ports = {}
     for table in tables:
         _, columns = axes(templates, table, args.liberty)
         kind, values = ports.setdefault(table["pin"], (table["kind"], set()))
         values.update(timed_at(table, point) for point in columns + midpoints(columns))
+        values.update(constraint_points(constraints, table, args.liberty))
     # inputs first, so that no output load left set lies on an input's path
     with open(args.out, "w") as out:
         for pin, (kind, values) in sorted(ports.items(), key=lambda item: item[1][0] != "input"):
@@ -184,9 +243,9 @@ def layout_at(measured, table, point):
     return entry[(table["timing"], table["edge"])]
 
 
-def bound(table, columns, written, measured, timed):
-    """First-row values that bound both timers, and the part of the move owed to the points
-    between columns."""
+def bound(table, columns, written, measured, timed, constrained):
+    """First-row values that bound both timers, and the parts of the move owed to the points
+    between columns and to the constraints' own points."""
     sign = 1.0 if table["side"] == "max" else -1.0
     # in the sign's frame a larger value is the pessimistic one
     values = []
@@ -194,20 +253,27 @@ def bound(table, columns, written, measured, timed):
         layout = layout_at(measured, table, column)
         values.append(value if layout is None else sign * max(sign * value, sign * layout))
     column_values = list(values)
-    # every point timed between two columns, the midpoints and the other tables' columns of the port
-    for index in range(len(columns) - 1):
-        left, right = timed_at(table, columns[index]), timed_at(table, columns[index + 1])
-        for point in (point for point in timed if left < point < right):
-            layout = measured[(table["pin"], point)][(table["timing"], table["edge"])]
-            if layout is None:
-                continue
-            share = (point - left) / (right - left)
-            interpolated = values[index] + share * (values[index + 1] - values[index])
-            shortfall = sign * (layout - interpolated)
-            if shortfall > 0:
-                values[index] += sign * shortfall
-                values[index + 1] += sign * shortfall
-    return values, max(sign * (value - column) for value, column in zip(values, column_values))
+    at_columns = [timed_at(table, column) for column in columns]
+    from_constraints = 0.0
+    # every other point timed at the port, each on the segment that a reader interpolates or
+    # extrapolates it from
+    for point in sorted(timed):
+        if point in at_columns:
+            continue
+        index = sum(point > column for column in at_columns[1:-1])
+        left, right = at_columns[index], at_columns[index + 1]
+        layout = measured[(table["pin"], point)][(table["timing"], table["edge"])]
+        if layout is None:
+            continue
+        share = (point - left) / (right - left)
+        interpolated = values[index] + share * (values[index + 1] - values[index])
+        shortfall = sign * (layout - interpolated)
+        if shortfall > 0:
+            values[index] += sign * shortfall
+            values[index + 1] += sign * shortfall
+            if point in constrained:
+                from_constraints = max(from_constraints, shortfall)
+    return values, max(sign * (value - column) for value, column in zip(values, column_values)), from_constraints
 
 
 def rounded(value, side):
@@ -220,6 +286,7 @@ def correct(args):
     lines, templates, tables = parse(args.liberty)
     check_sides(tables, args.liberty)
     measured = read_measured(args.measured)
+    constraints = read_constraints(args.constraints)
     timed = {}
     for pin, point in measured:
         timed.setdefault(pin, []).append(point)
@@ -229,13 +296,21 @@ def correct(args):
     largest = {"input": (0.0, None), "late": (0.0, None), "early": (0.0, None)}
     kept = (0.0, None)
     between = 0
+    owed_tables = 0
+    owed = (0.0, None)
     for table in tables:
         _, columns = axes(templates, table, args.liberty)
         text = table_text(lines, table)
         values = [[float(value) for value in row] for row in text]
         group = "input" if table["kind"] == "input" else table["type"]
         totals[group] += 1
-        targets, from_between = bound(table, columns, values[0], measured, timed[table["pin"]])
+        constrained = constraint_points(constraints, table, args.liberty)
+        missing = [point for point in constrained if (table["pin"], point) not in measured]
+        if missing:
+            sys.exit(f"FAIL: {args.measured}: {table['pin']} is not timed at the constraints' "
+                     f"{' '.join(shown(point) for point in sorted(missing))}")
+        targets, from_between, from_constraints = bound(table, columns, values[0], measured,
+                                                        timed[table["pin"]], constrained)
         shifts = [target - value for target, value in zip(targets, values[0])]
         place = f"{table['pin']} {table['type']} {table['edge']}"
         if not any(abs(shift) > 1e-9 for shift in shifts):
@@ -247,6 +322,10 @@ def correct(args):
             continue
         moved[group] += 1
         between += from_between > 1e-9
+        if from_constraints > 1e-9:
+            owed_tables += 1
+            if from_constraints > owed[0]:
+                owed = (from_constraints, place)
         size = max(abs(shift) for shift in shifts)
         if size > largest[group][0]:
             largest[group] = (size, place)
@@ -268,6 +347,8 @@ def correct(args):
               f"output table, {where(largest['early'])} ps on an early output table",
               f"{between} of the moved tables were moved further so that interpolation between columns "
               "bounds static timing at the points timed there",
+              f"{owed_tables} of them for a point at the constraints' transitions or loads, by at most "
+              f"{where(owed)} ps",
               f"tables left as written lie at most {where(kept)} ps from static timing, on its pessimistic side"]
     summary = f"{args.out}: {moved['input']} of {totals['input']} input check tables raised to bound static " \
               f"timing of the layout, {totals['input'] - moved['input']} left as written; " \
@@ -281,16 +362,21 @@ def correct(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("wrapper")
+    command.add_argument("--liberty", required=True)
+    command.add_argument("--out", required=True)
     command = commands.add_parser("points")
     command.add_argument("--liberty", required=True)
+    command.add_argument("--constraints", nargs="+", required=True)
     command.add_argument("--out", required=True)
     command = commands.add_parser("correct")
     command.add_argument("--liberty", required=True)
     command.add_argument("--measured", required=True)
+    command.add_argument("--constraints", nargs="+", required=True)
     command.add_argument("--out", required=True)
     command.add_argument("--report", required=True)
     args = parser.parse_args()
-    points(args) if args.command == "points" else correct(args)
+    {"wrapper": wrapper, "points": points, "correct": correct}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -11,6 +11,40 @@ foreach netlist $::env(NETLISTS) {
   read_verilog $netlist
 }
 link_design $::env(TOP)
+
+# With CONSTRAINTS_OUT set, the session reads one mode's constraints as written, drivers
+# included, on a wrapper of the view and lists the transition that each input is driven with
+# and the load outside each output's pin, so that the points include them.
+if {[info exists ::env(CONSTRAINTS_OUT)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set out [open $::env(CONSTRAINTS_OUT) w]
+  set count 0
+  foreach port [get_ports *] {
+    set direction [get_property $port direction]
+    set values {}
+    if {$direction eq "input"} {
+      foreach min_max {max min} {
+        foreach edge {rise fall} {
+          lappend values [format %.3f [get_property $port slew_${min_max}_$edge]]
+        }
+      }
+    } elseif {$direction eq "output"} {
+      foreach min_max {max min} {
+        set load [expr {[sta::port_ext_pin_cap $port $min_max] + [sta::port_ext_wire_cap $port $min_max]}]
+        lappend values [format %.4f [expr {$load * 1e15}]]
+      }
+    } else {
+      error "port [get_full_name $port] is $direction"
+    }
+    puts $out "$direction [get_full_name $port] [lsort -real -unique $values]"
+    incr count
+  }
+  puts $out "end $count"
+  close $out
+  exit
+}
+
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_COMMON)/hold_cells.tcl
 set block [ord::get_db_block]
 set report [open $::env(REPORT) w]
 source $::env(CROSSTALK_MODEL)

@@ -2,8 +2,10 @@
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_COMMON)/clock_ndr.tcl
 estimate_parasitics -placement
 
+source $::env(FLOW_COMMON)/hold_cells.tcl
 repair_timing_helper
 detailed_placement
 check_placement -verbose

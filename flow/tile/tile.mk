@@ -27,6 +27,14 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) NUM_CORES=$(TILE_CORES) \
 	DONT_USE_CELLS='$(TILE_DONT_USE)'
 
+# from the clock tree on, hold repair may take the kit's delay cells (HB1xp67 to HB4xp67, RVT), as
+# at the top: one delay cell stands in for a chain of buffers on the read data's hold paths
+TILE_XP_CELLS := $(filter-out HB% FILLER%,$(shell sed -n 's/^MACRO \([A-Za-z0-9]*xp[0-9]*\)_ASAP7_75t_R$$/\1/p' \
+	$(TILE_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef))
+TILE_STAGE_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TILE_XP_CELLS)) HB*_ASAP7_75t_L HB*_ASAP7_75t_SL \
+	SDFL* ICG* DFFHQx4* DFFLQx4*
+TILE_STAGE_ORFS = $(TILE_ORFS) DONT_USE_CELLS='$(TILE_STAGE_DONT_USE)' PNR_HOLD_HOOK=$(PNR_HOLD_HOOK)
+
 $(eval $(call stamp_rule,tile-netlist,$(TILE_NETLIST) $(TILE_SDC) flow/tile/floorplan.py))
 $(call stamp,tile-netlist): $(TILE_NETLIST) $(TILE_SDC)
 $(eval $(call stamp_rule,tile-floorplan,flow/tile/config.mk flow/tile/tile.mk flow/tile/lanes.tcl flow/tile/pins.tcl \
@@ -102,28 +110,30 @@ tile-gpl: $(TILE_BUILD)/floorplan/grebe_tile.odb
 TILE_STAGE_REPORT = $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/stage_report.tcl \
 	TILE_SDC=$(abspath $(TILE_SDC)) COMMON_DIR=$(TILE_COMMON_DIR) CORNERS='slow typical fast'
 
-$(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/tile/wire_rc.tcl flow/tile/pre_cts.tcl flow/tile/post_cts.tcl))
-$(eval $(call stamp_rule,tile-route,flow/tile/route.mk flow/common/grt_repair.tcl tools/crosstalk_model.tcl))
+$(eval $(call stamp_rule,tile-cts,flow/tile/cts.mk flow/tile/wire_rc.tcl flow/tile/pre_cts.tcl flow/tile/post_cts.tcl \
+	flow/common/clock_ndr.tcl $(PNR_HOLD_HOOK)))
+$(eval $(call stamp_rule,tile-route,flow/tile/route.mk flow/common/hold_cells.tcl flow/common/grt_repair.tcl tools/crosstalk_model.tcl))
 include flow/tile/eco.mk
-$(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl flow/tile/eco.mk flow/tile/router_markers.tcl tools/crosstalk_model.tcl))
+$(eval $(call stamp_rule,tile-eco,flow/tile/eco.tcl flow/tile/eco.mk flow/tile/router_markers.tcl flow/common/hold_cells.tcl \
+	flow/common/threshold_recovery.tcl tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,tile-report,flow/tile/stage_report.tcl flow/common/stage_parasitics.tcl))
 
 $(TILE_BUILD)/cts/grebe_tile.odb: $(TILE_BUILD)/place/grebe_tile.def $(call stamp,tile-cts)
 	@mkdir -p $(@D)
-	$(TILE_ORFS) do-cts > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+	$(TILE_STAGE_ORFS) do-cts > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
 	cp $(TILE_RESULTS)/4_cts.odb $@
 	cp $(TILE_RESULTS)/4_cts.sdc $(@D)/grebe_tile.sdc
 
 $(TILE_BUILD)/grt/grebe_tile.odb: $(TILE_BUILD)/cts/grebe_tile.odb $(call stamp,tile-route)
 	@mkdir -p $(@D)
-	$(TILE_ORFS) do-grt > $(@D)/grt.log 2>&1 || { tail -20 $(@D)/grt.log; exit 1; }
+	$(TILE_STAGE_ORFS) do-grt > $(@D)/grt.log 2>&1 || { tail -20 $(@D)/grt.log; exit 1; }
 	cp $(TILE_RESULTS)/5_1_grt.odb $@
 	cp $(TILE_RESULTS)/5_1_grt.sdc $(@D)/grebe_tile.sdc
 
 # detailed routing and fill cells
 $(TILE_BUILD)/route/grebe_tile.odb: $(TILE_BUILD)/grt/grebe_tile.odb
 	@mkdir -p $(@D)
-	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 \
+	$(TILE_STAGE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(@D)/route.log 2>&1 \
 		|| { tail -20 $(@D)/route.log; exit 1; }
 	cp $(TILE_RESULTS)/5_route.odb $@
 	cp $(TILE_RESULTS)/5_route.sdc $(@D)/grebe_tile.sdc
@@ -144,8 +154,11 @@ tile-route: $(TILE_BUILD)/route/stage.rpt
 $(TILE_BUILD)/eco/grebe_tile.odb: $(TILE_BUILD)/route/grebe_tile.odb $(call stamp,tile-eco)
 	@mkdir -p $(@D)
 	ROUTED_DATABASE=$(abspath $<) ECO_DATABASE=$(abspath $@) REPORT=$(abspath $(@D)/eco.rpt) \
-		$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 \
+		$(TILE_STAGE_ORFS) run RUN_SCRIPT=$(TILE_FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 \
 		|| { rm -f $@; tail -20 $(@D)/eco.log; exit 1; }
+	ECO_DATABASE=$(abspath $@) RECOVERY_SDC=$(abspath $(TILE_SDC)) RECOVERY_SPEF=$(abspath $(@D)/grebe_tile_recovery.spef) \
+		REPORT=$(abspath $(@D)/eco.rpt) $(TILE_STAGE_ORFS) run RUN_SCRIPT=$(TILE_COMMON_DIR)/threshold_recovery.tcl \
+		> $(@D)/recovery.log 2>&1 || { rm -f $@; tail -20 $(@D)/recovery.log; exit 1; }
 	cp $(TILE_BUILD)/route/grebe_tile.sdc $(@D)/grebe_tile.sdc
 	@cat $(@D)/eco.rpt
 

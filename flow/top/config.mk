@@ -33,6 +33,7 @@ export FLOW_COMMON = $(TOP_FLOW)/../common
 # scan: flops swapped after the floorplan, segments stitched after the first placement
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = 32
 export SCAN_TILE_INSTANCE = u_tile
 export SCAN_TILE_CHAINS = 4

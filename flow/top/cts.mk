@@ -1,6 +1,7 @@
 # clock tree
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/wire_rc.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CLOCK_NDR = CTS_NDR_0
 # every level above the leaves at double spacing, as in the tile
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) \
 	-max_sink_slew 70 -apply_ndr full

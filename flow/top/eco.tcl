@@ -26,13 +26,23 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 # repair (on the scan-enable leaves it left one-finger inverters on 12 loads), so the limits are
 # repaired once more on the extracted wires. The coupling terms are left to the rounds of one
 # corner that follow (eco_coupled.tcl).
-if { $setup >= $setup_margin && $hold >= 0 && $over_limits == 0 } {
+# Hold buffers from the clock-tree stage that the routed wires no longer need are removed first
+# where they cost setup, which the coupling terms then take more of.
+set needless_setup $::env(ECO_NEEDLESS_HOLD_SETUP)
+set needless_margin [expr { $hold_margin + $::env(ECO_NEEDLESS_HOLD_MARGIN) }]
+set short [hold_buffers_short_of_setup $needless_setup]
+puts $report "hold buffers short of $needless_setup ps of setup: $short"
+if { $setup >= $setup_margin && $hold >= 0 && $over_limits == 0 && $short == 0 } {
   puts $report "no repair needed"
 } else {
   remove_fillers
   set before [placement_state $block]
-  set hold_before [llength [get_cells -quiet hold*]]
   global_route -start_incremental
+  if { $short } {
+    remove_needless_hold $needless_setup $needless_margin $report
+    lassign [slack_line $report "needless hold buffers removed, estimated"] setup hold
+  }
+  set hold_before [llength [get_cells -quiet hold*]]
   if { $hold < 0 } {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
   }
@@ -46,6 +56,7 @@ if { $setup >= $setup_margin && $hold >= 0 && $over_limits == 0 } {
   detailed_placement
   puts $report "hold buffers added: [expr { [llength [get_cells -quiet hold*]] - $hold_before }]"
 
+  space_scan_outputs $block
   unroute_touched $block $before $report
   global_route -end_incremental
   detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1

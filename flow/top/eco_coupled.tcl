@@ -52,6 +52,7 @@ for { set round 1 } { $round <= $::env(ECO_COUPLED_ROUNDS) } { incr round } {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   }
   detailed_placement
+  space_scan_outputs $block
   unroute_touched $block $before $report
   global_route -end_incremental
   detailed_route -output_drc [file rootname $::env(REPORT)]_drc.rpt -droute_end_iter 64 -verbose 1

@@ -42,6 +42,9 @@ proc limit_line { report label } {
   expr { $slews + $caps }
 }
 
+set ::rerouted_nets {}
+source $::env(TOP_FLOW)/scan_out_ndr.tcl
+
 proc placement_state { block } {
   set state {}
   foreach inst [$block getInsts] {
@@ -66,6 +69,14 @@ proc unroute_touched { block before report } {
       }
     }
   }
+  # nets that a removed buffer joined
+  foreach name $::rerouted_nets {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if { $net != "NULL" && ![$net isSpecial] } {
+      dict set touched $name $net
+    }
+  }
+  set ::rerouted_nets {}
   dict for {name net} $touched {
     set wire [$net getWire]
     if { $wire != "NULL" } {
@@ -73,4 +84,61 @@ proc unroute_touched { block before report } {
     }
   }
   puts $report "[dict size $touched] nets routed again"
+}
+
+# hold buffers that an earlier repair placed on estimated wires and that the routed ones no longer
+# need, on paths short of setup. A buffer goes where the path through it keeps the margin without
+# the delay from its input to its last load, the larger of the early and late delays, so that
+# neither corner loses more than that. Each is judged at its turn, with those before it gone.
+proc hold_buffers_short_of_setup { setup_limit } {
+  set short 0
+  foreach inst [get_cells -quiet hold*] {
+    set slack [get_property [get_pins -quiet [get_full_name $inst]/Y] slack_max]
+    if { [string is double -strict $slack] && $slack < $setup_limit } {
+      incr short
+    }
+  }
+  return $short
+}
+
+proc remove_needless_hold { setup_limit hold_margin report } {
+  set removed {}
+  foreach inst [get_cells -quiet hold*] {
+    set name [get_full_name $inst]
+    set output [get_pins -quiet $name/Y]
+    set input [get_pins -quiet $name/A]
+    if { [llength $output] != 1 || [llength $input] != 1 } {
+      continue
+    }
+    set setup [get_property $output slack_max]
+    if { ![string is double -strict $setup] || $setup >= $setup_limit } {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if { ![llength $loads] || [llength [get_ports -quiet -of_objects [get_nets -of_objects $output]]] } {
+      continue
+    }
+    set delay 0
+    foreach side {min max} {
+      set start [get_property $input arrival_$side]
+      foreach load $loads {
+        set delay [expr { max($delay, [get_property $load arrival_$side] - $start) }]
+      }
+    }
+    set hold [get_property $output slack_min]
+    if { $hold - $delay < $hold_margin } {
+      continue
+    }
+    set nets [list [get_full_name [get_nets -of_objects $input]] [get_full_name [get_nets -of_objects $output]]]
+    remove_buffers $name
+    if { [llength [get_cells -quiet $name]] } {
+      continue
+    }
+    lappend removed $name
+    lappend ::rerouted_nets {*}$nets
+    puts $report [format "%s removed: setup %.1f ps, hold %.1f ps, %.1f ps from its input to its loads" \
+      $name $setup $hold $delay]
+  }
+  puts $report "needless hold buffers removed: [llength $removed]"
+  return [llength $removed]
 }

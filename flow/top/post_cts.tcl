@@ -229,6 +229,8 @@ foreach entry $::hung {
     [clock_arrival [sta_pin $sink] slow] [expr { (abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu) }]]
 }
 
+source $::env(FLOW_COMMON)/clock_ndr.tcl
+
 # arrivals before repair
 report_arrivals "after the tree, before repair" $::env(CTS_REPORT) w
 

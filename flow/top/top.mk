@@ -6,11 +6,13 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/grebe_bf/base
 TOP_PICTURE := doc/pictures/grebe_bf_placed.png
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 
-# tile views, built by the tile's flow when missing
+# tile views, built by the tile's flow when missing; the top reads them as corrected to bound
+# both timers (flow/handoff.mk)
 TILE_VIEWS := $(BUILD)/grebe_tile/views
 TILE_LEF := $(TILE_VIEWS)/grebe_tile.lef
-TILE_LIB := $(TILE_VIEWS)/grebe_tile_slow.lib
-TILE_FAST_LIB := $(TILE_VIEWS)/grebe_tile_fast.lib
+TILE_LIB := $(TILE_VIEWS)/arcs/grebe_tile_slow.lib
+TILE_FAST_LIB := $(TILE_VIEWS)/arcs/grebe_tile_fast.lib
+TILE_TYPICAL_LIB := $(TILE_VIEWS)/arcs/grebe_tile_typical.lib
 TILE_GDS := $(BUILD)/grebe_tile/final/grebe_tile.gds
 
 TOP_NETLIST := $(TOP_BUILD)/synth/synth.v
@@ -94,14 +96,14 @@ TOP_XP_CELLS := $(filter-out HB% FILLER%,$(shell sed -n 's/^MACRO \([A-Za-z0-9]*
 # coupling terms slow by up to 150 ps.
 TOP_STAGE_DONT_USE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(TOP_XP_CELLS)) HB*_ASAP7_75t_L HB*_ASAP7_75t_SL SDFL* ICG*
 TOP_STAGE_ORFS = $(TOP_ORFS) TILE_INSERTION="$(TILE_INSERTION)" \
-	TILE_TYPICAL_LIB=$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib) \
+	TILE_TYPICAL_LIB=$(abspath $(TILE_TYPICAL_LIB)) \
 	DONT_USE_CELLS='$(TOP_STAGE_DONT_USE)' PNR_HOLD_HOOK=$(PNR_HOLD_HOOK)
 
-$(eval $(call stamp_rule,top-cts,flow/top/top.mk flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl \
+$(eval $(call stamp_rule,top-cts,flow/top/top.mk flow/top/cts.mk flow/top/wire_rc.tcl flow/top/pre_cts.tcl flow/top/post_cts.tcl flow/common/clock_ndr.tcl \
 	flow/top/arrivals.tcl flow/top/scan_order.tcl flow/top/bus_figures.tcl $(PNR_HOLD_HOOK)))
-$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/common/grt_repair.tcl \
+$(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/top/scan_out_ndr.tcl flow/common/hold_cells.tcl flow/common/grt_repair.tcl \
 	tools/crosstalk_model.tcl))
-$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco_coupled.tcl flow/top/eco_procs.tcl flow/top/eco.mk \
+$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco_coupled.tcl flow/top/eco_procs.tcl flow/top/scan_out_ndr.tcl flow/top/eco.mk \
 	tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/top/bus_figures.tcl flow/common/stage_parasitics.tcl \
 	flow/top/arrivals.tcl))
@@ -140,7 +142,7 @@ $(TOP_BUILD)/%/stage.rpt: $(TOP_BUILD)/%/grebe_bf.odb $(call stamp,top-report)
 	STAGE_DATABASE=$(abspath $<) STAGE_PARASITICS=$(if $(filter cts,$*),placement,$(if $(filter grt,$*),global_routing,extraction)) \
 		REPORT=$(abspath $@) $(TOP_STAGE_ORFS) CORNERS='slow typical fast' \
 		TYPICAL_LIB_FILES="$$($(TOP_ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
-		$(abspath $(TILE_VIEWS)/grebe_tile_typical.lib) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" \
+		$(abspath $(TILE_TYPICAL_LIB)) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" \
 		run RUN_SCRIPT=$(CURDIR)/flow/top/stage_report.tcl > $(@D)/stage_report.log 2>&1 \
 		|| { tail -20 $(@D)/stage_report.log; exit 1; }
 	@sed -n '/^== summary/,$$p' $@
