@@ -1,36 +1,31 @@
-# crosstalk check of a routed layout at one corner: setup (late edges) or hold (early edges) on
-# its extracted wires, without and with the coupling terms of CROSSTALK_MODEL
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(CROSSTALK_DB)
-set ::clock_tree_built 1
-read_sdc $::env(CROSSTALK_SDC)
-set_propagated_clock [all_clocks]
-if {[llength [get_scenes]] != 1} {
-  error "crosstalk check: one corner a session, [llength [get_scenes]] loaded"
-}
-set corner [get_name [lindex [get_scenes] 0]]
-
+# crosstalk check of a routed layout at one corner: setup (late edges) or hold (early edges),
+# without and with the coupling terms of CROSSTALK_MODEL, on what the layout's sign-off run read
+set design $::env(DESIGN_NAME)
 set check $::env(CROSSTALK_CHECK)
 switch $check {
-  setup { set side max; set later later }
-  hold { set side min; set later sooner }
+  setup { set side max; set later later; set limit_name CROSSTALK_SETUP_LIMIT; set share_name CROSSTALK_SETUP_SHARE }
+  hold { set side min; set later sooner; set limit_name CROSSTALK_HOLD_LIMIT; set share_name CROSSTALK_HOLD_SHARE }
   default { error "crosstalk check: CROSSTALK_CHECK is setup or hold, not $check" }
+}
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "crosstalk check: one corner a session, not $corner"
 }
 
 set report [open $::env(CROSSTALK_REPORT) w]
-puts $report "crosstalk check, $check at corner $corner"
+puts $report "crosstalk check of $design, $check at corner $corner"
 puts $report "layout: $::env(CROSSTALK_DB)"
 puts $report "parasitics: $::env(CROSSTALK_SPEF)"
 puts $report "constraints: $::env(CROSSTALK_SDC)"
+puts $report "sign-off run: $::env(CROSSTALK_SIGNOFF)"
 
 set faults {}
 set summary {}
 
 proc finish {} {
-  global report faults summary check corner limits_text
+  global report faults summary check corner design limits_text
   set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
-  set line "$verdict: crosstalk $check at $corner"
+  set line "$verdict: crosstalk $design $check at $corner"
   if {[llength $faults]} { append line " ([join $faults {, }])" }
   foreach part [concat $summary [list "limits: $limits_text"]] { append line ", $part" }
   puts $report ""
@@ -40,11 +35,15 @@ proc finish {} {
   exit [expr {[llength $faults] ? 1 : 0}]
 }
 
-# limits; one given from outside must equal its line in the check's makefile, so that a run
-# cannot pass on limits of its own
-set limit_units {CROSSTALK_LIMIT ps CROSSTALK_LOSS ps CROSSTALK_UNANNOTATED %}
+# limits; each value given must equal its line in the check's makefile. The makefile is found from
+# this script's own folder, never from a setting, so that a run cannot bring limits of its own.
+set limits_file [file normalize [file join [file dirname [file normalize [info script]]] .. .. checks crosstalk.mk]]
+set limit_units {
+  CROSSTALK_SETUP_LIMIT ps CROSSTALK_HOLD_LIMIT ps CROSSTALK_LOSS ps CROSSTALK_SETUP_SHARE %
+  CROSSTALK_HOLD_SHARE % CROSSTALK_UNANNOTATED % CROSSTALK_SIGNOFF_WORST endpoints CROSSTALK_SIGNOFF_MARGIN ps
+}
 set committed {}
-set file [open $::env(CROSSTALK_LIMITS_FILE)]
+set file [open $limits_file]
 foreach line [split [read $file] "\n"] {
   if {[regexp {^(CROSSTALK_[A-Z_]+)\s*:=\s*(\S+)\s*$} $line -> name value]} {
     dict set committed $name $value
@@ -54,20 +53,89 @@ close $file
 set limits_text {}
 dict for {name unit} $limit_units {
   if {![dict exists $committed $name]} {
-    error "crosstalk check: no value of $name in $::env(CROSSTALK_LIMITS_FILE)"
+    error "crosstalk check: no value of $name in $limits_file"
   }
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     error "crosstalk check: $name is not set to a number"
   }
   set limit($name) $::env($name)
-  lappend limits_text "[string tolower [string range $name 10 end]] $limit($name) $unit"
+  lappend limits_text "[string map {_ { }} [string tolower [string range $name 10 end]]] $limit($name) $unit"
   if {$limit($name) != [dict get $committed $name]} {
     lappend faults "$name $limit($name) differs from the committed [dict get $committed $name]"
   }
 }
 set limits_text [join $limits_text ", "]
 if {[llength $faults]} finish
+set floor $limit($limit_name)
 
+# sign-off's own figures of this mode and corner, and what its run did not read of this layout
+if {![file exists $::env(CROSSTALK_FACTS)]} {
+  lappend faults "no endpoint slacks of sign-off's run in $::env(CROSSTALK_FACTS)"
+  finish
+}
+set signoff_ends {}
+set signoff_clocks {}
+set signoff_worst ""
+set file [open $::env(CROSSTALK_FACTS)]
+foreach line [split [string trim [read $file]] "\n"] {
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    run { puts $report "sign-off report: [lindex $fields 1] ([lindex $fields 2])" }
+    clock { dict set signoff_clocks [lindex $fields 1] [lindex $fields 2] }
+    worst { set signoff_worst [lindex $fields 1] }
+    endpoint { dict set signoff_ends [lindex $fields 1] [lindex $fields 2] }
+    fault { lappend faults [lindex $fields 1] }
+    default { error "crosstalk check: line of $::env(CROSSTALK_FACTS) not read: $line" }
+  }
+}
+close $file
+if {[llength $faults]} finish
+if {$signoff_worst eq "" || ![dict size $signoff_ends]} {
+  error "crosstalk check: no endpoint slacks in $::env(CROSSTALK_FACTS)"
+}
+
+# libraries of the corner; where sign-off's run keeps its own copy of one, the copy is read
+define_corners $corner
+set libraries 0
+set copies 0
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  set copy $::env(CROSSTALK_SIGNOFF)/liberty[regsub {\.gz$} [file normalize $library] {}]
+  if {[file exists $copy]} {
+    set library $copy
+    incr copies
+  }
+  read_liberty -corner $corner $library
+  incr libraries
+}
+puts $report "libraries: $libraries, $copies of them sign-off's own copies"
+
+read_db $::env(CROSSTALK_DB)
+set ::sta_gated_clock_checks_enabled 1
+set ::sta_recovery_removal_checks_enabled 1
+
+# sign-off writes the constraints that it read in ns and fF, with no units in the file, so they are
+# read in those units and the timer's own are set back afterwards
+with_output_to_variable units {report_units}
+if {![regexp {time 1(\S+)} $units -> time_unit] || ![regexp {capacitance 1(\S+)} $units -> cap_unit] ||
+    ![regexp {resistance 1(\S+)} $units -> res_unit]} {
+  error "crosstalk check: no units in: $units"
+}
+set_cmd_units -time ns -capacitance fF -resistance kohm
+read_sdc $::env(CROSSTALK_SDC)
+set_cmd_units -time $time_unit -capacitance $cap_unit -resistance $res_unit
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+set_operating_conditions -analysis_type on_chip_variation
+dict for {name period} $signoff_clocks {
+  set clock [get_clocks -quiet $name]
+  if {![llength $clock] || abs([get_property $clock period] - $period) > 0.001} {
+    lappend faults "clock $name is not of sign-off's period, $period ps"
+  }
+}
+if {[llength $faults]} finish
+
+# read after the constraints, because a port load set later does not reach a net reduced before
 read_spef $::env(CROSSTALK_SPEF)
 source $::env(CROSSTALK_MODEL)
 puts $report "model: $::crosstalk_model_name"
@@ -88,8 +156,6 @@ proc number {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
-# endpoints: data pins of registers and macros, and outputs
-set endpoints [concat [all_registers -data_pins] [get_ports -filter "direction == output"]]
 set clock_pins [all_registers -clock_pins]
 
 # routed wire of a net, from the database
@@ -130,6 +196,39 @@ foreach net [get_nets *] {
   lappend stages [list $name $drivers $inputs $loads $clock [lindex [wire_of $name] 0]]
 }
 
+# endpoints as the timer's path search gives them, one path each: register and macro data pins,
+# clock-gating checks and outputs
+proc kind_of {pin} {
+  if {[$pin is_top_level_port]} { return output }
+  set inst [$pin instance]
+  if {[get_property $inst is_macro]} { return macro }
+  foreach out [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+    if {[sta::is_clock $out]} { return clock_gate }
+  }
+  return register
+}
+
+proc endpoint_slacks {side} {
+  set result {}
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1000000000] {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {[number $slack]} { dict set result [get_full_name [$end pin]] $slack }
+  }
+  return $result
+}
+
+proc endpoint_kinds {side} {
+  set result {}
+  foreach end [sta::find_timing_paths -path_delay $side -group_path_count 1000000000] {
+    set clock_pin ""
+    if {![catch {$end target_clk_path} target] && $target ne "NULL"} {
+      catch { set clock_pin [get_full_name [$target pin]] }
+    }
+    dict set result [get_full_name [$end pin]] [list [kind_of [$end pin]] $clock_pin]
+  }
+  return $result
+}
+
 # arrival at each stage's loads (the latest for setup, the earliest for hold) and at its critical
 # input, and slack at each endpoint. The critical input is taken in each timing anew: among the
 # inputs that arrive before the load, the latest for setup and the earliest for hold, since an
@@ -155,7 +254,7 @@ proc extreme {side pins} {
 }
 
 proc snapshot {side} {
-  global stages endpoints clock_pins
+  global stages clock_pins
   set result {}
   foreach stage $stages {
     lassign $stage name drivers inputs loads
@@ -172,10 +271,7 @@ proc snapshot {side} {
     if {[catch {get_property $drivers slew_$side} slew] || ![number $slew]} { set slew "" }
     dict set result stage $name [list $in $out $slew]
   }
-  foreach pin $endpoints {
-    set value [get_property $pin slack_$side]
-    if {[number $value]} { dict set result end [get_full_name $pin] $value }
-  }
+  dict set result end [endpoint_slacks $side]
   foreach pin $clock_pins {
     dict set result clock [get_full_name $pin] [list [arrival $pin max] [arrival $pin min]]
   }
@@ -191,6 +287,7 @@ proc worst {slacks} {
 }
 
 crosstalk_terms_off
+set kinds [endpoint_kinds $side]
 set plain [snapshot $side]
 with_output_to_variable plain_path {report_checks -path_delay $side -fields {capacitance slew net} -digits 2}
 crosstalk_terms_on
@@ -207,23 +304,68 @@ set plain_worst [worst $plain_ends]
 set coupled_worst [worst $coupled_ends]
 
 # endpoints by their loss of slack
+set kind_names {register registers clock_gate {clock gates} macro {macro pins} output outputs}
 set losses {}
 dict for {name value} $plain_ends {
-  lappend losses [list $name [expr {$value - [dict get $coupled_ends $name]}] $value [dict get $coupled_ends $name]]
+  if {![dict exists $coupled_ends $name]} {
+    error "crosstalk check: endpoint $name is timed without coupling only"
+  }
+  set with [dict get $coupled_ends $name]
+  set reference [expr {[dict exists $signoff_ends $name] ? [dict get $signoff_ends $name] : ""}]
+  lassign [dict get $kinds $name] kind clock_pin
+  lappend losses [list $name [expr {$value - $with}] $value $with $kind $clock_pin $reference]
 }
 set losses [lsort -real -decreasing -index 1 $losses]
+
+# The router's timer takes an output's reference pin at its early arrival for setup and its late
+# one for hold, where sign-off's timer takes the late one for setup and the early one for hold, so
+# the outputs time 24 to 50 ps lower here than in sign-off. An output is judged at sign-off's slack
+# less its loss to coupling, which keeps sign-off's port reference; the report gives both figures.
+proc judged {entry} {
+  lassign $entry name loss value with kind clock_pin reference
+  if {$kind eq "output" && $reference ne ""} { return [expr {$reference - $loss}] }
+  return $with
+}
 set losing 0
 set counted 0
-set failing 0
+set under {}
 foreach entry $losses {
   if {[lindex $entry 1] > 0} { incr losing }
   if {[lindex $entry 1] > $limit(CROSSTALK_LOSS)} { incr counted }
-  if {[lindex $entry 3] < $limit(CROSSTALK_LIMIT)} { incr failing }
+  if {[judged $entry] < $floor} { lappend under $entry }
+}
+set judged_worst [tcl::mathfunc::min {*}[lmap entry $losses { judged $entry }]]
+set share [expr {100.0 * $counted / [llength $losses]}]
+
+# against sign-off: the same endpoints, and no plain slack above sign-off's by more than the margin
+set missing [lmap name [dict keys $signoff_ends] { if {[dict exists $plain_ends $name]} continue; set name }]
+set extra [lmap name [dict keys $plain_ends] { if {[dict exists $signoff_ends $name]} continue; set name }]
+set above {}
+set highest ""
+set lowest ""
+foreach entry $losses {
+  lassign $entry name loss value with kind clock_pin reference
+  if {$reference eq ""} continue
+  set excess [expr {$value - $reference}]
+  if {$highest eq "" || $excess > [lindex $highest 1]} { set highest [list $name $excess] }
+  if {$lowest eq "" || $excess < [lindex $lowest 1]} { set lowest [list $name $excess] }
+  if {$excess > $limit(CROSSTALK_SIGNOFF_MARGIN)} { lappend above $entry }
+}
+set plain_of [dict create]
+foreach entry $losses { dict set plain_of [lindex $entry 0] $entry }
+set ranked {}
+dict for {name value} $signoff_ends { lappend ranked [list $name $value] }
+set ranked [lrange [lsort -real -index 1 $ranked] 0 [expr {$limit(CROSSTALK_SIGNOFF_WORST) - 1}]]
+set signoff_least ""
+foreach pair $ranked {
+  if {![dict exists $plain_of [lindex $pair 0]]} continue
+  set with [judged [dict get $plain_of [lindex $pair 0]]]
+  if {$signoff_least eq "" || $with < $signoff_least} { set signoff_least $with }
 }
 
 # stages by their change of delay, with the slew of the plain timing
-set kind [dict create]
-foreach stage $stages { dict set kind [lindex $stage 0] [lrange $stage 4 5] }
+set stage_kinds [dict create]
+foreach stage $stages { dict set stage_kinds [lindex $stage 0] [lrange $stage 4 5] }
 set changes {}
 dict for {name values} [dict get $plain stage] {
   lassign $values in out slew
@@ -232,7 +374,7 @@ dict for {name values} [dict get $plain stage] {
   set before [expr {$in eq "" ? $out : $out - $in}]
   set after [expr {$in2 eq "" ? $out2 : $out2 - $in2}]
   set change [expr {$side eq "max" ? $after - $before : $before - $after}]
-  lappend changes [concat [list $name $change $before $after] [dict get $kind $name] [list $slew]]
+  lappend changes [concat [list $name $change $before $after] [dict get $stage_kinds $name] [list $slew]]
 }
 set changes [lsort -real -decreasing -index 1 $changes]
 
@@ -288,9 +430,10 @@ dict for {net leaf} $tree {
 
 # every endpoint and stage, for a closer look
 set table [open [file rootname $::env(CROSSTALK_REPORT)]_endpoints.csv w]
-puts $table "endpoint,loss,without,with"
+puts $table "endpoint,kind,clock_pin,loss,without,with,signoff"
 foreach entry $losses {
-  puts $table [join $entry ,]
+  lassign $entry name loss value with kind clock_pin reference
+  puts $table [join [list $name $kind $clock_pin $loss $value $with $reference] ,]
 }
 close $table
 set table [open [file rootname $::env(CROSSTALK_REPORT)]_stages.csv w]
@@ -300,11 +443,35 @@ foreach entry $changes {
 }
 close $table
 
+proc by_kind {entries} {
+  global kind_names
+  set counts [dict create register 0 clock_gate 0 macro 0 output 0]
+  foreach entry $entries { dict incr counts [lindex $entry 4] }
+  join [lmap {kind words} $kind_names { string cat $words " " [dict get $counts $kind] }] ", "
+}
+
 puts $report ""
 puts $report [format "worst slack without coupling: %.2f ps" $plain_worst]
-puts $report [format "worst slack with coupling:    %.2f ps" $coupled_worst]
-puts $report [format "endpoints timed: %d, losing slack: %d, losing more than %.1f ps: %d, under %.1f ps with coupling: %d" \
-  [llength $losses] $losing $limit(CROSSTALK_LOSS) $counted $limit(CROSSTALK_LIMIT) $failing]
+puts $report [format "worst slack with coupling:    %.2f ps, as judged %.2f ps (outputs at sign-off's slack less their loss)" $coupled_worst $judged_worst]
+puts $report [format "worst slack of sign-off:      %.2f ps" $signoff_worst]
+puts $report "endpoints timed: [llength $losses] ([by_kind $losses]), sign-off's: [dict size $signoff_ends]"
+puts $report [format "endpoints losing slack: %d, losing more than %.1f ps: %d (%.1f%%), under %.1f ps with coupling: %d (%s)" \
+  $losing $limit(CROSSTALK_LOSS) $counted $share $floor [llength $under] [by_kind $under]]
+if {$highest ne ""} {
+  puts $report [format "slack without coupling less sign-off's: most %+.2f ps (%s), least %+.2f ps (%s)" \
+    [lindex $highest 1] [lindex $highest 0] [lindex $lowest 1] [lindex $lowest 0]]
+}
+# the least judged figure of the outputs
+set rebased ""
+foreach entry $losses {
+  lassign $entry name loss value with kind clock_pin reference
+  if {$kind ne "output" || $reference eq ""} continue
+  set estimate [expr {$reference - $loss}]
+  if {$rebased eq "" || $estimate < [lindex $rebased 1]} { set rebased [list $name $estimate] }
+}
+if {$rebased ne ""} {
+  puts $report [format "outputs at sign-off's slack less their loss: least %.2f ps (%s)" [lindex $rebased 1] [lindex $rebased 0]]
+}
 set bins {0 5 10 20 50 100}
 set counts [lrepeat [llength $bins] 0]
 foreach entry $losses {
@@ -326,9 +493,20 @@ foreach leaf {1 0} words {{clock leaves} {clock nets above the leaves}} {
     [dict get $net_sum $leaf,1] [dict get $wire_sum $leaf,1] [dict get $net_sum $leaf,0] [dict get $wire_sum $leaf,0]]
 }
 puts $report ""
+puts $report "== sign-off's [llength $ranked] worst $check endpoints (ps): endpoint, kind, sign-off, without, with, loss"
+foreach pair $ranked {
+  lassign $pair name reference
+  if {[dict exists $plain_of $name]} {
+    lassign [dict get $plain_of $name] name loss value with kind
+    puts $report [format "%s %s %.2f %.2f %.2f %.2f" $name $kind $reference $value $with $loss]
+  } else {
+    puts $report [format "%s not timed %.2f" $name $reference]
+  }
+}
+puts $report ""
 puts $report "== ten largest losses of slack (ps): endpoint, loss, without, with"
 foreach entry [lrange $losses 0 9] {
-  puts $report [format "%s %.2f %.2f %.2f" {*}$entry]
+  puts $report [format "%s %.2f %.2f %.2f" {*}[lrange $entry 0 3]]
 }
 puts $report ""
 puts $report "== ten largest delay changes (ps) of a net's stage (driver and wire, $later): net, change, without, with"
@@ -342,9 +520,25 @@ puts $report ""
 puts $report "== worst path with coupling"
 puts $report [string trim $coupled_path]
 
-if {$coupled_worst < $limit(CROSSTALK_LIMIT)} { lappend faults "slack with coupling under the limit" }
-if {!$losing} { lappend faults "no endpoint loses slack with coupling" }
+if {[llength $missing]} {
+  lappend faults "[llength $missing] of sign-off's [dict size $signoff_ends] endpoints not timed"
+}
+if {[llength $extra]} {
+  lappend faults "[llength $extra] endpoints timed that sign-off does not time"
+}
+if {[llength $above]} {
+  lappend faults [format "%d endpoints more than %s ps above sign-off's slack without coupling (most %+.2f ps, %s)" \
+    [llength $above] $limit(CROSSTALK_SIGNOFF_MARGIN) [lindex $highest 1] [lindex $highest 0]]
+}
+if {[llength $under]} {
+  lappend faults "[llength $under] of [llength $losses] endpoints under $floor ps with coupling ([by_kind $under])"
+}
+if {$share < $limit($share_name)} {
+  lappend faults [format "%d of %d endpoints (%.1f%%) lose more than %s ps with coupling, under the committed %s%%" \
+    $counted [llength $losses] $share $limit(CROSSTALK_LOSS) $limit($share_name)]
+}
 set summary [list \
-  [format "worst slack %.2f ps with coupling (%.2f ps without)" $coupled_worst $plain_worst] \
-  [format "%d of %d endpoints lose slack, %d more than %.1f ps" $losing [llength $losses] $counted $limit(CROSSTALK_LOSS)]]
+  [format "worst slack %.2f ps with coupling (%.2f ps without, sign-off %.2f ps, %.2f ps with coupling in the router's own port reference)" $judged_worst $plain_worst $signoff_worst $coupled_worst] \
+  [format "%d of %d endpoints lose more than %s ps (%.1f%%)" $counted [llength $losses] $limit(CROSSTALK_LOSS) $share] \
+  [format "sign-off's %d worst at least %.2f ps with coupling" [llength $ranked] $signoff_least]]
 finish
