@@ -122,9 +122,10 @@ signoff-bf:
 	$(SIGNOFF) run signoff/grebe_bf.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # release bars at both levels, one whole run at a time, each in a folder of its own so that the
-# recorded runs stay
+# recorded runs stay. The committed integration notes are compared first with what the build's
+# reports give, so that stale notes fail the release before the hour of sign-off runs.
 .PHONY: release
-release:
+release: integration-notes-check
 	$(SIGNOFF) run signoff/grebe_tile.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_grebe_tile
 	$(SIGNOFF) run signoff/grebe_bf.toml --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release_grebe_bf
 

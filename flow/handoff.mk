@@ -334,3 +334,87 @@ $(HANDOFF_WORK)/integration.txt: $(foreach corner,slow typical fast,$(HANDOFF)/g
 		--scan-enable $(foreach corner,slow fast,$(HANDOFF_WORK)/scan_enable_$(corner).rpt) \
 		--revision $$(git rev-parse HEAD) --out $@.new || { rm -f $@.new; exit 1; }
 	mv $@.new $@
+
+# integration notes, written from the reports of the release build into doc/integration.rst, which
+# is committed. The reports are read where the build left them and are never prerequisites, so
+# that no layout or view run starts from here.
+RELEASE := 1.3
+NOTES := doc/integration.rst
+NOTES_TEMPLATE := doc/integration.rst.in
+NOTES_SCRIPT := flow/common/integration_notes.py
+NOTES_SOURCE ?= $(BUILD)
+NOTES_DIR ?= $(BUILD)/notes
+NOTES_BAD := $(BUILD)/checks/bad/notes
+integration_notes = $(PYTHON) $(NOTES_SCRIPT) --build $(1) --template $(NOTES_TEMPLATE) --release $(RELEASE) --out $(2)
+
+.PHONY: integration-notes integration-notes-check integration-notes-selftest
+
+integration-notes:
+	@mkdir -p $(NOTES_DIR)
+	$(call integration_notes,$(NOTES_SOURCE),$(NOTES_DIR)/integration.rst)
+	cp $(NOTES_DIR)/integration.rst $(NOTES)
+
+# the committed notes against what the build gives
+integration-notes-check:
+	@mkdir -p $(NOTES_DIR)
+	@rm -f $(NOTES_DIR)/integration.rst $(NOTES_DIR)/integration.diff
+	@$(call integration_notes,$(NOTES_SOURCE),$(NOTES_DIR)/integration.rst) > $(NOTES_DIR)/notes.log 2>&1; status=$$?; \
+		cat $(NOTES_DIR)/notes.log; \
+		if [ $$status -ne 0 ] || ! test -s $(NOTES_DIR)/integration.rst; then \
+			echo "FAIL: integration-notes-check, no notes could be written from $(NOTES_SOURCE)"; exit 1; fi
+	@if diff -u $(NOTES) $(NOTES_DIR)/integration.rst > $(NOTES_DIR)/integration.diff; then \
+		echo "PASS: integration-notes-check, $(NOTES) is what $(NOTES_SOURCE) gives"; \
+	else head -n 60 $(NOTES_DIR)/integration.diff; \
+		echo "FAIL: integration-notes-check, $(NOTES) differs from what $(NOTES_SOURCE) gives ($(NOTES_DIR)/integration.diff); run make integration-notes and commit the notes"; \
+		exit 1; fi
+
+# bad inputs, each a copy of the reports that the notes read, compared with the notes that an
+# unchanged copy gives, so that the self-test does not depend on the committed notes:
+#   copy      unchanged, which must pass, so that each failure below has a cause of its own
+#   figure    the flat setup slack set to 0.7 ps, which must fail on the difference
+#   missing   the top's coupled setup report removed, which must fail on the missing report
+#   unparsed  the power view's total line cut short, which must fail on the line it cannot parse
+NOTES_SELFTEST_CASES := copy figure missing unparsed
+notes_bad_figure = sed -i 's/^\(flat-timing setup .* worst slack \)[0-9.]* ps/\10.7 ps/' $(1)/checks/flat/setup.log
+notes_bad_missing = rm $(1)/grebe_bf/crosstalk/setup_slow.rpt
+notes_bad_unparsed = sed -i 's/^total .*/total/' $(1)/handoff/grebe_bf.power.txt
+NOTES_EXPECT_copy := ^PASS: integration-notes-check
+NOTES_EXPECT_figure := ^+.*+0\.7 ps of
+NOTES_EXPECT_missing := ^FAIL: integration notes, missing report .*/grebe_bf/crosstalk/setup_slow\.rpt
+NOTES_EXPECT_unparsed := ^FAIL: integration notes, cannot parse .*/handoff/grebe_bf\.power\.txt
+
+notes_copy = rm -rf $(2) && mkdir -p $(2) && for file in $(1); do \
+		test -f $(NOTES_SOURCE)/$$file || { echo "FAIL: integration-notes-selftest, missing $(NOTES_SOURCE)/$$file"; exit 1; }; \
+		mkdir -p $(2)/$$(dirname $$file) && cp $(NOTES_SOURCE)/$$file $(2)/$$file || exit 1; \
+	done
+
+integration-notes-selftest:
+	@inputs=$$($(PYTHON) $(NOTES_SCRIPT) --build $(NOTES_SOURCE) --list-inputs) || exit 1; \
+	$(call notes_copy,$$inputs,$(NOTES_BAD)/reference); \
+	$(call integration_notes,$(NOTES_BAD)/reference,$(NOTES_BAD)/reference.rst) > $(NOTES_BAD)/reference.log 2>&1 \
+		|| { cat $(NOTES_BAD)/reference.log; echo "FAIL: integration-notes-selftest, no notes from the unchanged reports"; exit 1; }; \
+	for case in $(NOTES_SELFTEST_CASES); do \
+		bad=$(NOTES_BAD)/$$case; \
+		$(call notes_copy,$$inputs,$$bad/build); \
+		case $$case in \
+			figure) $(call notes_bad_figure,$$bad/build) ;; \
+			missing) $(call notes_bad_missing,$$bad/build) ;; \
+			unparsed) $(call notes_bad_unparsed,$$bad/build) ;; \
+		esac; \
+		$(MAKE) --no-print-directory integration-notes-check NOTES=$(NOTES_BAD)/reference.rst NOTES_SOURCE=$$bad/build \
+			NOTES_DIR=$$bad/notes > $$bad/check.log 2>&1; \
+		status=$$?; \
+		if [ $$case = copy ] && [ $$status -ne 0 ]; then tail -n 5 $$bad/check.log; \
+			echo "FAIL: integration-notes-selftest, the check failed on an unchanged copy"; exit 1; \
+		elif [ $$case != copy ] && [ $$status -eq 0 ]; then \
+			echo "FAIL: integration-notes-selftest, the check passed on the $$case case"; exit 1; fi; \
+		case $$case in \
+			copy) expect='$(NOTES_EXPECT_copy)' ;; figure) expect='$(NOTES_EXPECT_figure)' ;; \
+			missing) expect='$(NOTES_EXPECT_missing)' ;; unparsed) expect='$(NOTES_EXPECT_unparsed)' ;; \
+		esac; \
+		if ! grep -q "$$expect" $$bad/check.log; then tail -n 5 $$bad/check.log; \
+			echo "FAIL: integration-notes-selftest, the $$case case did not end for its own reason"; exit 1; fi; \
+		grep "$$expect" $$bad/check.log | grep -v '^PASS' | head -n 1; grep '^\(PASS\|FAIL\): integration-notes-check' $$bad/check.log; \
+		echo "selftest: integration-notes-check ended as expected on the $$case case"; \
+	done; \
+	echo "PASS: integration-notes-selftest, the check failed on a changed figure, a missing report and an unparsed line"
