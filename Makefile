@@ -35,6 +35,7 @@ include flow/top/added_cells.mk
 -include checks/sram_lead.mk
 -include checks/liberty.mk
 -include checks/crosstalk.mk
+-include checks/clock_coupling.mk
 -include tools/checks.mk
 -include flow/handoff.mk
 
@@ -85,9 +86,9 @@ ci:
 # constraints, parasitics and endpoint table it reads.
 SIGNOFF_TILE_FLOW := tile-final tile-views tile-view-arcs
 SIGNOFF_TILE_CHECKS := signoff-tile tile-liberty-check check-floorplan-tile-final tile-bitslice \
-	tile-bitslice-final scan-shift-tile fourstate crosstalk-tile
+	tile-bitslice-final scan-shift-tile fourstate crosstalk-tile clock-coupling-tile
 SIGNOFF_TOP_CHECKS := check-floorplan-top check-floorplan-top-final top-bitslice sram-lead \
-	sram-clock scan-shift-top flat-timing
+	sram-clock scan-shift-top flat-timing clock-coupling-top
 SIGNOFF_LANE_JOBS ?= 6
 SIGNOFF_STEPS_DIR := $(BUILD)/signoff-steps
 

@@ -93,7 +93,7 @@ expect_fail = if $(MAKE) --no-print-directory $(1) > $(CHECK_BAD)/$(2).log 2>&1;
 
 .PHONY: checks-selftest
 CHECK_SELFTESTS := top-bitslice-selftest views-selftest sram-lead-selftest sram-clock-selftest \
-	liberty-check-selftest crosstalk-selftest
+	liberty-check-selftest crosstalk-selftest clock-coupling-selftest integration-notes-selftest
 checks-selftest: $(CHECK_PLACED_DEF) $(CHECK_PLACED_NETLIST) $(CHECK_BAD)/open_supply.odb
 	@mkdir -p $(CHECK_BAD)
 	@$(PYTHON) checks/mutants.py def $(CHECK_PLACED_DEF) $(CHECK_BAD)/broken.def
