@@ -482,6 +482,15 @@ tile clock pin is clocked that much ahead of the top's registers. Port delays
 are taken off while the tree is built and read again after it, because they
 count from the mean clock arrival.
 
+Every clock net of both levels, the leaves and the nets of the hung SRAM and
+tile clock buffers included, is routed with the tree builder's non-default
+rule (the default width at twice the spacing), which is set on each net once
+the tree stands (``flow/common/clock_ndr.tcl``), because the builder gives it
+only to the levels above the leaves. The tile has 133 clock nets and the top
+471. The scan outputs of the upper tiles, which run the die's height to their
+ports on the south edge, are routed with the same rule from the port back
+through its repeaters to the tile pin (``flow/top/scan_out_ndr.tcl``).
+
 The SRAM clock pins are taken off the clock net before the tree is built, since
 the tree builder would put them on a tree of their own, far ahead of their
 registers. Afterwards each SRAM pair gets a BUFx12 in the gap next to its clock

@@ -122,8 +122,9 @@ columns that other tables of a port add, failed 7 of 968 points by 0.014 to
 0.046 ps on the late rise of ``scan_out[0]`` and ``ring_out_data[0]``, at
 loads where the rise table interpolates between columns of its own (5.1 and
 9.5 fF) and at 10 fF. The correction was extended to those points, and the
-output samples were cut to the tables' columns, since 10 fF is not timed by
-the correction.
+output samples were cut to the tables' columns, since 10 fF was not timed by
+the correction then. Release 1.3 samples and corrects them again (section
+Sampling at the constraints' loads and between columns).
 
 Before and after
 ----------------
@@ -200,8 +201,104 @@ No layout or view session ran again, and neither ``make views`` nor ``make
 signoff`` ran end to end, so the manifest was not rewritten; its line for
 each Liberty view was tried on the new reports alone. The output loads are
 sampled at the columns of an output's tables, not at the constraints' 10 fF,
-which the correction does not time separately. The top's flow and its
-sign-off still time the tiles by the writer's tile views, whose tables lie
-within 1.35 ps of the corrected ones. A second measurement of the tile at SS
+which the correction did not time separately in release 1.2. The top's flow
+and its sign-off timed the tiles by the writer's tile views, whose tables lie
+within 1.35 ps of the corrected ones; since release 1.3 they read the
+corrected ones. A second measurement of the tile at SS
 and FF, started by a later ``make tile-view-arcs``, gave values identical to
 the first, byte for byte.
+
+Sampling at the constraints' loads and between columns
+------------------------------------------------------
+
+The check of release 1.2 sampled an output only at the columns of its
+tables, so neither the constraints' own load of 10 fF nor any load between
+two columns was checked. Inputs were sampled at their columns and midpoints,
+and at a transition of 30 ps that was typed into the check rather than taken
+from the constraints.
+
+Both the correction and the check now read the constraints of both modes as
+written, drivers included, in a short session on a wrapper that holds the
+view's cell alone. The session lists the transition that the constraints'
+driver gives at each input (rise and fall, early and late) and the load
+outside each output's pin. At SS the inputs are driven with 9.6 to 59.1 ps in
+the tile and 10.5 to 83.7 ps at the top, and every output carries 10 fF in
+both modes. The correction times the layout at these points as well as at
+the columns and midpoints of every table. Where a reader's interpolation, or
+extrapolation beyond the outer columns, falls on the optimistic side of
+static timing at such a point, both columns of that segment are moved. The
+check samples each of its ports at the columns, the midpoints and the
+constraints' points, and counts the points of each kind. A third self-test
+lowers the late rise of ``scan_out[0]`` by 1 ps at the constraints' load
+alone. A column is added there, and the columns on either side are raised
+by 2 ps so that no other point becomes optimistic.
+
+The runs used the views and layouts of the clean release 1.2 build, copied
+into a new build folder, so no layout or view session ran again. The tile
+was corrected with ``make tile-view-arcs HANDOFF_ARC_JOBS=2``, and the top
+with ``make -j2`` on the three corrected views, with the written views taken
+as they stood (``-o``). Then ``make tile-liberty-check``, ``make
+top-liberty-check`` and ``make liberty-check-selftest`` were run. The new
+check also ran on copies of the release 1.2 views.
+
+==============================================  ===================  ===================  ===================
+Figure                                          Release 1.2 check    New check,           New check,
+                                                                     release 1.2 views    corrected views
+==============================================  ===================  ===================  ===================
+tile points (columns, between, constraints)     932                  1,384 (596, 560,     1,384 (596, 560,
+                                                                     228)                 228)
+tile, most optimistic point (ps)                +0.001               +0.001               +0.001
+tile, most beyond the more pessimistic timer    +0.276               +0.276               +0.276
+(ps)
+top points (columns, between, constraints)      1,132                1,632 (712, 632,     1,632 (712, 632,
+                                                                     288)                 288)
+top, most optimistic point (ps)                 +0.001               +0.001               +0.001
+top, most beyond the more pessimistic timer     +2.950               +6.515               +6.515
+(ps)
+self-tests, each failing for its own reason     2                    .                    3
+==============================================  ===================  ===================  ===================
+
+The views of release 1.2 already bound static timing at every new point of
+the ports that the check samples. At the constraints' points the least
+margin over static timing is +0.001 ps in the tile and +0.003 ps at the top.
+The new correction moves few tables, all of them by less than 0.12 ps:
+
+=============================================  ==========  ==========  ==========
+Correction                                     SS          TT          FF
+=============================================  ==========  ==========  ==========
+tile points timed (release 1.2: 9,092 at SS)   11,247      11,187      11,028
+tile tables changed from release 1.2, of       92          91          15
+2,668
+largest change in the tile (ps)                0.09        0.05        0.04
+top points timed (release 1.2: 7,260 at SS)    8,765       8,385       8,363
+top tables changed from release 1.2, of 2,396  81          106         105
+largest change at the top (ps)                 0.07        0.11        0.06
+tables moved for a constraints' point, tile    692         152         320
+tables moved for a constraints' point, top     422         222         430
+=============================================  ==========  ==========  ==========
+
+The largest move owed to a constraints' point is 0.56 ps (``scan_in[31]``
+setup, falling input, top at SS). The 6.5 ps beyond the more pessimistic
+timer at the top lies at 137.8 fF on the late fall of ``in_ready`` at FF,
+midway between columns at 91.7 and 183.9 fF. The writer's table lies 13.0 ps
+below static timing at the outer column, and raising that column carries
+half of it to the midpoint. The limit there is 2% of 506 ps, so the point
+passes, as it did in the check of release 1.2 views. The checks passed::
+
+   PASS: liberty-check tile, 1384 points of 84 arcs (596 at columns, 560 between columns, 228 at the constraints' loads and transitions) bound static timing (at most +0.001 ps optimistic, fast ring_out_data[0] clock_to_output_min_fall at 21.68, column, limit 0.01 ps) and lie at most +0.276 ps beyond the more pessimistic timer (slow part_data[0] clock_to_output_max_rise at 86.5776, column, limit 2 ps or 2%)
+   PASS: liberty-check top, 1632 points of 108 arcs (712 at columns, 632 between columns, 288 at the constraints' loads and transitions) bound static timing (at most +0.001 ps optimistic, typical out_valid clock_to_output_min_fall at 0, column, limit 0.01 ps) and lie at most +6.515 ps beyond the more pessimistic timer (fast in_ready clock_to_output_max_fall at 137.794, between, limit 2 ps or 2%)
+   tile slow scan_out[0] scan clock_to_output_max_rise 10 constraint 289.608 290.531 290.420 -0.812 -0.923 optimistic FAIL
+   FAIL: liberty-check tile, of 488 points (208 at columns, 204 between columns, 76 at the constraints' loads and transitions) 1 optimistic against static timing and 0 too pessimistic, 0 missing
+   PASS: liberty-check-selftest, tile-liberty-check failed on all 3 bad views, each for its own reason
+
+The seq_run cases of the self-test failed as before, on 19 of 468 points
+each. Run times were 88 minutes for the tile's correction and 111 minutes
+for the top's, two sessions at a time for each while both ran. The checks
+took 20 minutes at each level with two threads, and the self-test
+19 minutes.
+
+Neither ``make views`` nor ``make signoff`` ran end to end, so the manifest
+was not rewritten. The clock port's own transition from the constraints'
+driver (30 to 37 ps in the tile at SS) is not sampled. Every table is still
+corrected and checked in its first row, at no clock transition, and its
+other rows move with it.
