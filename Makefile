@@ -79,13 +79,13 @@ ci:
 	test $$failed -eq 0
 
 # whole sign-off: every level from the sources to GDS, the sign-off command at each level with
-# its record, and the project's own checks. Every step runs. The tile's sign-off and checks run
-# beside the top's flow, and the top's checks beside its sign-off. The top's sign-off starts only
+# its record, and the project's own checks. Every step runs. The tile's sign-off runs beside the
+# top's flow, and both levels' checks beside the top's sign-off. The top's sign-off starts only
 # once the tile's has ended, since it requires that run to have passed the tile's GDS, and the
 # two sign-off runs never overlap. Each level's crosstalk check follows its sign-off run, whose
 # constraints, parasitics and endpoint table it reads.
 SIGNOFF_TILE_FLOW := tile-final tile-views tile-view-arcs
-SIGNOFF_TILE_CHECKS := signoff-tile tile-liberty-check check-floorplan-tile-final tile-bitslice \
+SIGNOFF_TILE_CHECKS := tile-liberty-check check-floorplan-tile-final tile-bitslice \
 	tile-bitslice-final scan-shift-tile fourstate crosstalk-tile clock-coupling-tile
 SIGNOFF_TOP_CHECKS := check-floorplan-top check-floorplan-top-final top-bitslice sram-lead \
 	sram-clock scan-shift-top flat-timing clock-coupling-top
@@ -107,9 +107,10 @@ signoff:
 	@echo "revision $$(git rev-parse HEAD), $(THREADS) threads, started $$(date -u +%FT%TZ)" | tee $(SIGNOFF_STEPS_DIR)/summary
 	@$(call signoff_lane,$(SIGNOFF_TILE_FLOW))
 	@{ $(call signoff_lane,top-final); } & \
-	 { $(call signoff_lane,$(SIGNOFF_TILE_CHECKS),SIGNOFF_RECORD=--record SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS) CHECK_THREADS=2); } & \
+	 { $(call signoff_lane,signoff-tile,SIGNOFF_RECORD=--record SIGNOFF_JOBS=$(SIGNOFF_LANE_JOBS)); } & \
 	 wait
 	@{ $(call signoff_lane,signoff-bf crosstalk-top,SIGNOFF_RECORD=--record); } & \
+	 { $(call signoff_lane,$(SIGNOFF_TILE_CHECKS),CHECK_THREADS=2); } & \
 	 { $(call signoff_lane,$(SIGNOFF_TOP_CHECKS),CHECK_THREADS=2); } & \
 	 wait
 	@passed=$$(grep -c '^pass ' $(SIGNOFF_STEPS_DIR)/summary); failed=$$(grep -c '^FAIL ' $(SIGNOFF_STEPS_DIR)/summary); \
