@@ -16,10 +16,11 @@ CLOCK_COUPLING_TIMEOUT ?= 3600
 CLOCK_COUPLING_LIMITS_FILE := $(abspath $(lastword $(MAKEFILE_LIST)))
 
 # switching factors of the coupling capacitance on clock nets, and limits; the check compares the
-# values it is given with these lines and fails where they differ. The late factor rests on the
-# transistor-level run of the worst leaf (the run record Clock coupling bound).
-CLOCK_COUPLING_LATE := 2
-CLOCK_COUPLING_EARLY := 0
+# values it is given with these lines and fails where they differ. Both factors bound the
+# transistor-level change of the worst leaf and of the worst trunk net at SS and FF (the run record
+# Clock coupling bound, section Switching factor).
+CLOCK_COUPLING_LATE := 3.5
+CLOCK_COUPLING_EARLY := -0.5
 CLOCK_COUPLING_LIMIT := 0
 CLOCK_COUPLING_UNANNOTATED := 1
 
@@ -47,7 +48,7 @@ define clock_coupling_level
 	@rm -rf $(2) && mkdir -p $(2)
 	@$(foreach corner,$(CLOCK_COUPLING_CORNERS),$(call clock_coupling_session,$(2)/plain_$(corner),$(corner),$(call $(3),$(corner)),$(4),$(5),$(7),SPEF=$(abspath $(6)))) \
 	$(PYTHON) checks/clock_coupling.py spef --spef $(6) --snapshot $(2)/plain_$(firstword $(CLOCK_COUPLING_CORNERS)).txt \
-		--late $(CLOCK_COUPLING_LATE) --early $(CLOCK_COUPLING_EARLY) \
+		--late $(CLOCK_COUPLING_LATE) --early=$(CLOCK_COUPLING_EARLY) \
 		--late-out $(2)/late.spef --early-out $(2)/early.spef --table $(2)/clock_nets.tsv || exit 1; \
 	$(foreach corner,$(CLOCK_COUPLING_CORNERS),$(call clock_coupling_session,$(2)/bound_$(corner),$(corner),$(call $(3),$(corner)),$(4),$(5),$(7),SPEF_LATE=$(abspath $(2))/late.spef SPEF_EARLY=$(abspath $(2))/early.spef)) true
 	@for corner in $(CLOCK_COUPLING_CORNERS); do \
@@ -55,10 +56,10 @@ define clock_coupling_level
 			--plain $(2)/plain_$$corner.txt --bound $(2)/bound_$$corner.txt --bound-paths $(2)/bound_$${corner}_paths.txt \
 			--table $(2)/clock_nets.tsv --report $(2)/$$corner.rpt --stages $(2)/$${corner}_stages.tsv \
 			--figures $(2)/$$corner.json --limits-file $(CLOCK_COUPLING_LIMITS_FILE) \
-			--late $(CLOCK_COUPLING_LATE) --early $(CLOCK_COUPLING_EARLY) \
+			--late $(CLOCK_COUPLING_LATE) --early=$(CLOCK_COUPLING_EARLY) \
 			--limit $(CLOCK_COUPLING_LIMIT) --unannotated $(CLOCK_COUPLING_UNANNOTATED) || true; \
 	done
-	@$(PYTHON) checks/clock_coupling.py verdict --target $(1) --late $(CLOCK_COUPLING_LATE) --early $(CLOCK_COUPLING_EARLY) \
+	@$(PYTHON) checks/clock_coupling.py verdict --target $(1) --late $(CLOCK_COUPLING_LATE) --early=$(CLOCK_COUPLING_EARLY) \
 		$(foreach corner,$(CLOCK_COUPLING_CORNERS),$(2)/$(corner).json)
 endef
 

@@ -325,8 +325,9 @@ def command_compare(args):
     report.write("\n== worst paths with the bound\n")
     report.write(open(args.bound_paths).read().strip() + "\n")
     report.close()
-    figures = {"corner": args.corner, "setup": setup_strict, "setup_credited": setup, "setup_plain": setup_plain,
-               "hold": hold, "hold_plain": hold_plain, "faults": faults}
+    figures = {"corner": args.corner, "setup": round(setup_strict, 2), "setup_credited": round(setup, 2),
+               "setup_plain": round(setup_plain, 2), "hold": round(hold, 2), "hold_plain": round(hold_plain, 2),
+               "faults": faults}
     with open(args.figures, "w") as out:
         json.dump(figures, out)
     summary = [f"setup {setup_strict:+.2f} ps ({setup:+.2f} with the common-path credit, plain {setup_plain:+.2f})",
