@@ -16,3 +16,6 @@ export ECO_COUPLED_ROUNDS = 4
 # the tables) where the path keeps the hold margin plus this much without them
 export ECO_NEEDLESS_HOLD_SETUP = 60
 export ECO_NEEDLESS_HOLD_MARGIN = 10
+# clock pins over this slew (ps, SS, extracted) get a repeater after the rounds; sign-off's limit is
+# 320 ps
+export CLOCK_ECO_SLEW = 250

@@ -103,7 +103,7 @@ $(eval $(call stamp_rule,top-cts,flow/top/top.mk flow/top/cts.mk flow/top/wire_r
 	flow/top/arrivals.tcl flow/top/scan_order.tcl flow/top/bus_figures.tcl $(PNR_HOLD_HOOK)))
 $(eval $(call stamp_rule,top-route,flow/top/route.mk flow/top/pre_global_route.tcl flow/top/scan_out_ndr.tcl flow/common/hold_cells.tcl flow/common/grt_repair.tcl \
 	tools/crosstalk_model.tcl))
-$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco_coupled.tcl flow/top/eco_procs.tcl flow/top/scan_out_ndr.tcl flow/top/eco.mk \
+$(eval $(call stamp_rule,top-eco,flow/top/eco.tcl flow/top/eco_coupled.tcl flow/top/clock_eco.tcl flow/top/eco_procs.tcl flow/top/scan_out_ndr.tcl flow/top/eco.mk \
 	tools/crosstalk_model.tcl))
 $(eval $(call stamp_rule,top-report,flow/top/stage_report.tcl flow/top/bus_figures.tcl flow/common/stage_parasitics.tcl \
 	flow/top/arrivals.tcl))
@@ -152,7 +152,8 @@ top-grt: $(TOP_BUILD)/grt/stage.rpt
 top-route: $(TOP_BUILD)/route/stage.rpt
 
 # one repair round on the routed and extracted database at both corners, then one with the
-# coupling terms in a session of each corner: hold at FF first, then setup and hold at SS
+# coupling terms in a session of each corner (hold at FF first, then setup and hold at SS), then
+# repeaters on clock pins over the slew margin
 $(TOP_BUILD)/eco/grebe_bf.odb: $(TOP_BUILD)/route/grebe_bf.odb $(call stamp,top-eco)
 	@mkdir -p $(@D)
 	@rm -f $@
@@ -162,10 +163,13 @@ $(TOP_BUILD)/eco/grebe_bf.odb: $(TOP_BUILD)/route/grebe_bf.odb $(call stamp,top-
 	ROUTED_DATABASE=$(abspath $(@D)/plain.odb) ECO_DATABASE=$(abspath $(@D)/fast.odb) REPORT=$(abspath $(@D)/fast.rpt) \
 		$(TOP_STAGE_ORFS) CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/top/eco_coupled.tcl > $(@D)/fast.log 2>&1 \
 		|| { tail -20 $(@D)/fast.log; exit 1; }
-	ROUTED_DATABASE=$(abspath $(@D)/fast.odb) ECO_DATABASE=$(abspath $@) REPORT=$(abspath $(@D)/slow.rpt) \
+	ROUTED_DATABASE=$(abspath $(@D)/fast.odb) ECO_DATABASE=$(abspath $(@D)/slow.odb) REPORT=$(abspath $(@D)/slow.rpt) \
 		$(TOP_STAGE_ORFS) CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/top/eco_coupled.tcl > $(@D)/slow.log 2>&1 \
-		|| { rm -f $@; tail -20 $(@D)/slow.log; exit 1; }
-	cat $(@D)/plain.rpt $(@D)/fast.rpt $(@D)/slow.rpt > $(@D)/eco.rpt
+		|| { tail -20 $(@D)/slow.log; exit 1; }
+	ROUTED_DATABASE=$(abspath $(@D)/slow.odb) ECO_DATABASE=$(abspath $@) REPORT=$(abspath $(@D)/clock.rpt) \
+		$(TOP_STAGE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_eco.tcl > $(@D)/clock.log 2>&1 \
+		|| { rm -f $@; tail -20 $(@D)/clock.log; exit 1; }
+	cat $(@D)/plain.rpt $(@D)/fast.rpt $(@D)/slow.rpt $(@D)/clock.rpt > $(@D)/eco.rpt
 	cp $(TOP_BUILD)/route/grebe_bf.sdc $(@D)/grebe_bf.sdc
 	@cat $(@D)/eco.rpt
 
