@@ -233,5 +233,6 @@ Not covered
   clock-pin slew limits with the bound were not checked.
 * Setup's common-path credit is taken back per endpoint from the worst path
   of each session, which assumes that both sessions time the same path.
-* ``make signoff`` does not run the targets, and no other timer with
-  coupling on clock nets was run to compare.
+* No other timer with coupling on clock nets was run to compare. ``make
+  signoff`` runs both targets since release 1.3; their figures on the release
+  1.3 layouts are in the run record Release 1.3 runs.
