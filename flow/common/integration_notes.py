@@ -363,9 +363,9 @@ def timing_views(build, fields):
     limits = set()
     for level, name in (("top", "top"), ("tile", "tile")):
         report = f"checks/liberty/{name}.rpt"
-        verdict = build.find(report, rf"\APASS: liberty-check {level}, (\d+) points of (\d+) arcs bound static timing "
-                                     r"\(at most (\S+) ps optimistic, limit (\S+) ps\) and lie at most \+?(\S+) ps beyond the "
-                                     r"more pessimistic timer \(.*, limit ([^)]*)\)\Z", last_line(build, report))
+        verdict = build.find(report, rf"\APASS: liberty-check {level}, (\d+) points of (\d+) arcs \([^)]*\) bound static "
+                                     r"timing \(at most \+?(\S+) ps optimistic, [^()]*limit (\S+) ps\) and lie at most \+?(\S+) ps "
+                                     r"beyond the more pessimistic timer \(.*, limit ([^)]*)\)\Z", last_line(build, report))
         fields["liberty_points"][level] = f"{int(verdict.group(1)):,}"
         fields["liberty_arcs"][level] = verdict.group(2)
         fields["liberty_optimistic"][level] = f"{float(verdict.group(3)):.3f}"
@@ -586,15 +586,16 @@ def coverage(build, fields):
         for check in ("setup_slow", "hold_slow", "hold_fast"):
             report = f"{name}/crosstalk/{check}.rpt"
             kind, corner = check.split("_")
-            verdict = build.find(report, rf"^PASS: crosstalk {kind} at {corner}, worst slack (\S+) ps with coupling \((\S+) ps "
-                                         r"without\), (\d+) of (\d+) endpoints lose slack, (\d+) more than (\S+) ps, limits: .*\n?\Z")
+            verdict = build.find(report, rf"^PASS: crosstalk {name} {kind} at {corner}, worst slack (\S+) ps with coupling "
+                                         r"\((\S+) ps without, sign-off \S+ ps, \S+ ps with coupling in the router's own port "
+                                         r"reference\), (\d+) of (\d+) endpoints lose more than (\S+) ps \([^)]*\), .*limits: .*\n?\Z")
             clock = build.find(report, r"^clock arrivals at (\d+) register clock pins: (\d+) moved by coupling")
             require(clock.group(2) == "0", f"{report}: {clock.group(2)} clock arrivals moved by coupling")
             fields["coupled"][level][check] = signed(float(verdict.group(1)), 2)
             fields["uncoupled"][level][check] = signed(float(verdict.group(2)), 2)
-            losses.add(float(verdict.group(6)))
+            losses.add(float(verdict.group(5)))
             if check == "setup_slow":
-                fields["setup_losers"][level] = f"{int(verdict.group(5)):,} of {int(verdict.group(4)):,}"
+                fields["setup_losers"][level] = f"{int(verdict.group(3)):,} of {int(verdict.group(4)):,}"
     require(len(losses) == 1, f"the crosstalk reports count losses above {sorted(losses)} ps")
     fields["coupling_loss"] = short(losses.pop())
 
