@@ -781,13 +781,16 @@ later stages need the tile's timing views.
 Open items
 ----------
 
-- The write bus and the partial buses hold 2,858 and 3,216 repeaters against
-  targets of 1,100 and 500 (see `Cells added to the top`_). Under the coupling
-  terms they need their repeaters for delay, and no trial of estimates,
-  placement or repeater strength came near the targets.
-- Both levels pass the crosstalk check by small margins. At the top setup
-  with coupling is +5.91 ps, on ``scan_out[22]``, and hold +6.00 ps, and every
-  setup endpoint loses more than 5 ps to coupling.
+- The write bus and the partial buses hold more repeaters than their
+  targets of 1,100 and 500 (see `Cells added to the top`_; the README gives
+  each release's counts). Under the coupling terms they need their repeaters
+  for delay, and no trial of estimates, placement or repeater strength came
+  near the targets.
+- The top's repair rounds do not repair clock nets. A leaf that they reroute
+  can reach a hung SRAM clock buffer at a slew over the limit and clock that
+  SRAM pair late, so a stage after them puts a repeater on each clock pin over
+  250 ps of slew at SS (``flow/top/clock_eco.tcl``, the run record Release 1.3
+  runs).
 - The stage report of the clock-tree stage gives -42.4 ps of setup on a
   partial bus, where the flow's own repair of that stage ended at +86.0 ps on
   its estimate (see `Repair and routing`_). The repair's session estimated the
