@@ -58,4 +58,14 @@ x3     both        crosstalk check       +23.5   .        +10.2  .         .    
 v1     both        timing views          .       .        .      .         .       .         views bound both timers (views-bounds)
 c8     both        clean make signoff    +66.0   0        +10.7  0         0       4,103     74ea70a, SIGNOFF PASS at both levels (release-1.2)
 c9     both        views, release bars   +66.0   0        +10.7  0         0       4,103     views bound both timers, release 1.2
+t12    grebe_tile  ECO, final            +78.9   0        +8.3   0         0       .         release 1.2 with -min 100: 1,081 hold, 8.4443 mW (tile-power)
+t13    grebe_tile  ECO, final            +71.7   0        +9.4   0         0       .         clock nets spaced, -min 25: 1,776 hold, 8.5972 mW
+t14    grebe_tile  ECO, final            +50.6   0        +8.1   0         0       .         delay cells, recovery: 6.4% SLVT, 8.2866 mW (tile-power)
+b21    grebe_bf    ECO, final            +101.4  0        .      0         0       .         corrected tile views, clock nets spaced, +13.3 coupled
+b22    grebe_bf    ECO, final            +76.2   0        .      0         0       .         scan outputs spaced, +8.5 coupled (round's)
+b23    grebe_bf    sign-off timing       +89.4   0        +6.7   0         .       .         margin 25 in four rounds; hold FF coupled -1.51
+b24    grebe_bf    sign-off timing       +96.9   0        +7.8   0         .       .         coupled hold margin 12: crosstalk pass, 13,790 added
+c10    both        clean make signoff    .       .        .      .         .       .         266f400 stopped: hold margin 12 at FF, sram-lead failed
+c11    both        clean make signoff    .       .        .      .         .       .         fad988b stopped: clock leaf slew, SRAM 5 hold
+c12    both        clean make signoff    +110.7  0        +11.2  0         0       .         dba7ab6, SIGNOFF PASS at both levels (release-1.3)
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================
