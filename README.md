@@ -9,75 +9,163 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: release 1.2, at revision eb419c0 (tag `release-1.2`).** A fresh
-clone of revision 74ea70a, whose layouts and checks the release revision
-keeps, ran `make signoff` in one piece: SIGNOFF PASS for the tile
-(`signoff/grebe_tile.toml`, 27 passed) and for the top
-(`signoff/grebe_bf.toml`, 29 passed), and every own check passed, the
-crosstalk check at SS and FF included. The same clone, brought to the release
-revision, which adds the views' bounds and their check and changes no input
-of a layout stage, then ran `make views`, the tile's corrected views and
-their check, and `make release` (section Release 1.2, and the run record
-Release 1.2 runs, which gives the verdict lines). Continuous integration
-passed on another fresh clone (10 of 10 steps). Release 1.2 raises the slack
-with coupling above 10 ps at both levels, and its views bound both the view
-writer's timer and static timing of the layout. Release 1.1 stays buildable
-from its tag `release-1.1` (revision 4c22f1f), and release 1.0 from
-`release-1.0` (revision bf792af). No limit stands open: `signoff/pending`
-holds no row. The RTL is frozen at revision f087a0c, and the testbench is
-the one the locked limits hold. The chip team's reference is the integration
-notes (`doc/integration.rst`).
+**Status: release 1.3 (tag `release-1.3`).** Its layouts and checks are
+those of revision dba7ab6: later commits change documents, run records and
+the integration notes' generator only. Fresh clones of dba7ab6 and of
+5f61933 each ran `make signoff` in one piece, with equal figures: SIGNOFF
+PASS for the tile (`signoff/grebe_tile.toml`, 27 passed) and for the top
+(`signoff/grebe_bf.toml`, 29 passed), and every own check passed except the
+new bound of coupling on the clock nets at both levels, a target that release
+1.3 misses (section Release 1.3). The clone of 5f61933 ran `make views`, and
+the integration notes (`doc/integration.rst`) were written from that build.
+`make release` was not run at this revision. Continuous integration passed
+on a fresh clone of dba7ab6 (10 of 10 steps). Release 1.2 stays buildable
+from its tag `release-1.2` (revision eb419c0), release 1.1 from
+`release-1.1` (4c22f1f) and release 1.0 from `release-1.0` (bf792af). No
+limit stands open: `signoff/pending` holds no row. The RTL is frozen at
+revision f087a0c, and the testbench is the one the locked limits hold. The
+chip team's reference is the integration notes.
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` at 74ea70a (the run record
-Release 1.2 runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
+Every figure comes from the clean `make signoff` at dba7ab6 (the run record
+Release 1.3 runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
 run column names another step. The sign-off command's check that made a
 figure is named in the run column.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | `make signoff` |
-| release bars | SIGNOFF PASS with `--release` | PASS | PASS | `make release` |
-| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +80.3 ps | +66.0 ps | slack |
-| hold slack, FF | at least 0 | +8.7 ps | +10.7 ps | slack |
-| flat timing across the levels | at least 0 | | setup +75.4 ps, hold +9.5 ps | `make flat-timing` |
-| setup at SS and hold at SS and FF with coupling between wires | at least 0 (setup at least +10 ps) | setup +46.39 ps, hold +16.36 and +6.18 ps | setup +23.51 ps, hold +23.64 and +10.16 ps | `make crosstalk-tile`, `make crosstalk-top` |
-| port registers from the mean clock arrival, as the sign-off command's clocks check measures it, at the corner it reports | at most 30 ps | 14.1 ps | 21.8 ps | clocks |
-| clock-pin slew, typical | at most 60 ps | 45.2 ps | 30.9 ps | clocks |
-| SLVT share of cells | at most 25% | 16.1% | 9.5% | floorplan check, final layouts |
+| release bars | SIGNOFF PASS with `--release` | not run | not run | `make release` |
+| setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +53.5 ps | +110.7 ps | slack |
+| hold slack, FF | at least 0 | +7.9 ps | +11.2 ps | slack |
+| flat timing across the levels | at least 0 | | setup +50.6 ps, hold +8.1 ps | `make flat-timing` |
+| setup at SS and hold at SS and FF with coupling between wires, on sign-off's constraints and extraction | setup at least +10 ps, hold at least 0 | setup +28.61 ps, hold +5.70 and +3.76 ps | setup +23.48 ps, hold +27.08 and +9.22 ps | `make crosstalk-tile`, `make crosstalk-top` |
+| setup and hold with the clock nets' coupling bounded (late x3.5, early x-0.5) | at least 0 | missed: setup -12.32 ps at SS, hold -54.80 ps at SS and -31.63 ps at FF | missed: setup -27.92 ps at SS, hold -88.57 ps at SS and -76.21 ps at FF | `make clock-coupling-tile`, `make clock-coupling-top` |
+| SRAM clock lead over the memory-port registers | 0 to 154 ps at SS, 30 to 156 ps at FF | | 64.8 to 131.6 ps at SS, 32.8 to 84.6 ps at FF | `make sram-lead` |
+| port registers from the mean clock arrival, as the sign-off command's clocks check measures it | at most 30 ps | 21.7 ps | 20.3 ps | clocks |
+| SLVT share of cells | at most 25% | 6.4% | 14.9% | floorplan check, final layouts |
 | starting utilization | 58% tile, 52% top | 57.4% | 52.1% | floorplan check |
 | outline | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan check |
-| outline goal | 6,410 um2 tile, 154,000 um2 top | 6,408 um2 | 153,988 um2 | goals |
-| plain channels between tiles | at most 10 um | | 4.34 um in pairs, 7.9 um between rows | floorplan check |
-| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.31% | 1.44% | ir |
-| DRC, router markers | none beyond a stock block's | 0, in 36 of the tile's 70 windows | 0, in 320 of the top's 1,600 windows, with 144,420 markers of 14 stock rules not judged | drc, routing |
+| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.28% | 1.45% | ir |
 | scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
-| bit-slice report | every lane register in its band | pass, 2,816 registers | pass, `u_tile0` to `u_tile7` | `make tile-bitslice-final`, `make top-bitslice` |
-| timing views against the routed layout | no point more than 0.01 ps optimistic against static timing, none more than 2 ps or 2% beyond the more pessimistic timer | pass, 932 points of 84 arcs | pass, 1,132 points of 108 arcs; `out_ready`'s hold kept above static timing, as the writer gives it | `make tile-liberty-check`, `make top-liberty-check` (the run record Timing views bounding both timers) |
+| bit-slice report | every lane register in its band | pass | pass | `make tile-bitslice-final`, `make top-bitslice` |
+| timing views against the routed layout | no point more than 0.01 ps optimistic against static timing, none more than 2 ps or 2% beyond the more pessimistic timer | pass, 1,376 points of 84 arcs, 228 of them at the constraints' loads and transitions | pass, 1,664 points of 108 arcs, 288 of them at the constraints' loads and transitions | `make tile-liberty-check`, `make top-liberty-check` |
 | line rate, workload | at least 40 MS/s a scanline | 40.82 MS/s | | bench |
 | bit-exact output, every run | 12 of 12 | pass | pass | bench, gatesim |
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | mutants |
-| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 24,149 placed | 14,408 synthesized, 26,171 placed, 11,942 of them added by the flow | size, placement, `make top-added-cells` |
-| cells of the slice, placed | estimate 213,000 | | 219,363 (top and eight tiles) | placement |
-| power, workload, TT | | 8.6 mW | 182.2 mW, SRAMs at 3.5 mW each and by their Liberty tables; 134.9 mW with the SRAMs at the 3.5 mW estimate alone, the figure for the chip's budget (estimate) | power, power view |
+| cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 23,746 placed | 14,408 synthesized, 31,024 placed, 16,800 of them added by the flow | size, placement, `make top-added-cells` |
+| cells of the slice, placed | estimate 213,000 | | 220,992 (top and eight tiles) | placement |
+| power, workload, TT | | 8.2866 mW | 180.3 mW, SRAMs at 3.5 mW each and by their Liberty tables | power, power view |
 
 Timing rests on the SRAM's typical-only view derated by 10%, so the read
 paths, the SRAM power and the drop are estimates. A DRC run covers a sample
 of windows of each level, and the SRAMs in it are abstract views (the
 integration notes, section Sign-off coverage).
 
-The port-register row is the sign-off command's own measure. The port
-registers' distance from the mean that the floorplan document (section Clock
-tree) and the integration notes (section Clock) give comes from the flow's
-stage report after the repair round at SS, 14.8 ps at the top of release 1.1
-(13.1 ps in release 1.0). It is a different measure and is not judged
-against the limit.
+## Release 1.3
+
+Release 1.3 is tag `release-1.3`. Every clock net of
+both levels is routed at the tree builder's double spacing and its coupling
+is bounded by a check of its own; the crosstalk check times each level on
+its sign-off run's constraints, extraction and endpoints against the +10 ps
+floor; the top is built, signed off and checked on the tile's corrected
+views; the views are sampled and corrected at the constraints' loads; the
+integration notes are written from the release build by a committed script
+that `make release` compares; the tile's read-data budgets are those the
+constraints document derives; and the tile's power is won back with delay
+cells for hold and a threshold-voltage recovery after its routed round. The
+RTL and the testbench are those of release 1.0. The figures come from the
+clean `make signoff` of dba7ab6, repeated with equal figures at 5f61933,
+and the `make views` of the clone of 5f61933 (the run record Release 1.3
+runs).
+
+| Target | Release 1.2 | Release 1.3 | Met |
+|---|---|---|---|
+| SIGNOFF PASS, tile and top, lock compared, and the release bars | pass | SIGNOFF PASS at both levels in `make signoff`; `make release` not run | sign-off yes; release bars not run |
+| setup with coupling at SS, each level, enforced by the check | +46.39, +23.51 ps (check's limit 0) | +28.61 ps, +23.48 ps (limit 10, outputs at sign-off's port reference) | yes |
+| coupled setup on sign-off's 100 worst top endpoints | not timed | at least +34.54 ps | yes |
+| plain slack, crosstalk check against sign-off, each level | top +86.79 against +66.0 ps; tile +75.97 against +80.3 ps | tile +53.47 against +53.51 ps; top +101.87 against +110.69 ps, the worst of the check on an endpoint that the router's timer times lower; no endpoint more than 1 ps above sign-off's, outputs 24 to 50 ps below it in the router's timer (reason in the run record Crosstalk on the final layouts) | yes, with the reason for outputs |
+| hold with coupling at SS and FF, each level | at least +6.18 ps | tile +5.70, +3.76 ps; top +27.08, +9.22 ps | yes |
+| clock nets with the double-spacing rule | top trunks; tile port net, trunk and gate inputs | every clock net at both levels (133 in the tile, 471 at the top), and the upper tiles' scan outputs | yes |
+| setup and hold with the clock-net bound applied, each level | not shown | tile setup -12.32 ps at SS, hold -54.80 ps at SS and -31.63 ps at FF; top setup -27.92 ps at SS, hold -88.57 ps at SS and -76.21 ps at FF | missed |
+| top built, signed off and checked on | the writer's tile views | the corrected tile views | yes |
+| views' check samples | the tables' columns | the columns, the midpoints between them and the constraints' loads and transitions (tile 1,376 points, top 1,664 points) | yes |
+| tile power, workload, TT, at most 8.42 mW | 8.6114 mW | 8.2866 mW | yes |
+| tile SLVT share | 16.1% | 6.4% | yes |
+| tile hold buffers | 1,727 | 1,195 delay cells | yes (causes in the run record Tile power, section Release 1.3) |
+| tile cells placed, at most 24,761 | 24,149 | 23,746 | yes |
+| top cells added by the flow, at most 13,000 | 11,942 | 16,800 (5,928 hold cells) | missed |
+| flat timing, setup and hold | +75.4, +9.5 ps | +50.6, +8.1 ps | yes |
+| integration notes | release 1.1's figures | every figure from the release build, by `flow/common/integration_notes.py`, compared by `make release` | yes |
+| everything release 1.2 passed still passes | all pass | every own check, the views' checks and CI pass; the release bars were not run | yes, apart from the release bars |
+
+The changes:
+
+1. Clock nets (the floorplan document, section Clock tree, and the run
+   record Clock coupling bound). Every clock net of both levels, leaves and
+   hung buffers included, now carries the tree builder's double-spacing
+   rule, set once the tree stands. The crosstalk check's model moves no
+   clock pin, so the coupling of the clock nets is bounded by a check of its
+   own: the open static timer counts each clock net's coupling 3.5 times on
+   the late and -0.5 times on the early clock path, factors that an ngspice
+   run of the worst leaf and of the worst trunk, with their aggressors
+   switching, showed to bound the change at SS and FF (the usual 2 and 0 did
+   not). Setup and hold are negative with that bound at both levels, most of
+   it from nets above the leaves that were already spaced, so the target is
+   missed.
+2. Crosstalk check (the run record Crosstalk on the final layouts, section
+   Agreement with sign-off and the release's floor). It times what the
+   level's sign-off run read, judges every endpoint that sign-off times,
+   clock-gating checks and outputs included, and fails where any endpoint's
+   plain slack lies more than 1 ps above sign-off's. The setup limit is
+   10 ps, at least 90% (setup) and 30% (hold) of the endpoints must lose more
+   than 5 ps, the limits file cannot be set from outside, and nine self-tests
+   fail for their own reasons, hold, a clock gate alone and the top among
+   them. The router's timer takes an output's port reference at another
+   clock arrival than sign-off's timer, so outputs are judged at sign-off's
+   slack less their loss.
+3. Top on the tile's corrected views. The top's flow, its sign-off and its
+   checks read the corrected tile views, and `tile-view-arcs` runs in the
+   tile's flow before the top.
+4. Views (the run record Timing views bounding both timers, section
+   Sampling at the constraints' loads and between columns). The correction
+   and the check also sample the transitions and loads that both modes'
+   constraints set at the ports.
+5. Integration notes. `flow/common/integration_notes.py` writes
+   `doc/integration.rst` from `doc/integration.rst.in` and the release
+   build's reports, with the release and layout revision at the top, and
+   `make release` fails where the committed notes differ. The notes give the
+   figures of the steps whose target the release misses (the clock-coupling
+   bound at both levels) and write nothing from a run in which any other step
+   failed. They name the layout revision alone, so that every clean build of
+   it writes the same notes.
+6. Tile power (the run record Tile power, section Release 1.3). A run with
+   the read-data `-min` of 100 ps at the 30 ps margin separates the causes:
+   the read-data budget took 646 of release 1.2's extra hold buffers and
+   0.167 mW, the margin the SLVT share. Hold repair now takes the kit's delay
+   cells, and cells go one threshold voltage slower after the routed round
+   where setup with the coupling terms keeps 30 ps.
+7. Constraints (the constraints document, section Read data). The tile's
+   read data has the derived -max 250 ps and -min 25 ps. The README's 24,149
+   placed tile cells of release 1.2 count the tie cell, which the routed
+   round's stage report (24,148) leaves out, as that report counts only
+   cells of class CORE.
+8. Top repair rounds. The upper tiles' scan outputs are routed at double
+   spacing. The coupled setup margin is 25 ps in four rounds. The routed
+   round removes hold buffers that the routed wires no longer need on paths
+   short of setup (none qualified in the release run). A coupled hold margin
+   of 12 ps was tried and dropped. The rounds do not repair clock nets, and
+   in a first clean run a rerouted leaf left an SRAM clock buffer at
+   354.6 ps of slew and SRAM 5 clocked after its registers, so a stage after
+   them puts a repeater on each clock pin over 250 ps of slew (the run record
+   Release 1.3 runs). The same rounds take most of the top's added cells,
+   5,928 of them hold cells.
 
 ## Release 1.2
 
-Release 1.2 is revision eb419c0 (tag `release-1.2`). It raises the
+Release 1.2 is revision eb419c0 (tag `release-1.2`). Its targets and results
+table is in the README of its tag. It raises the
 slack with coupling at both levels above 10 ps, times hold with coupling at SS
 as well as at FF, makes the timing views bound both the view writer's timer
 and static timing, makes the crosstalk check show that coupling is on, and
@@ -289,7 +377,9 @@ sign-off.
 | `make release` | the sign-off command with the release bars, at the tile and then at the top |
 | `make top-added-cells` | the top's added cells by the net class they serve |
 | `make top-estimates` | the top's wire estimates of placement and global routing against the extracted wires, on 36 long nets |
-| `make crosstalk-tile`, `make crosstalk-top` | each level's final layout timed with and without the router's coupling terms, setup at SS, hold at SS and hold at FF |
+| `make crosstalk-tile`, `make crosstalk-top` | each level's final layout timed with and without the router's coupling terms on its sign-off run's constraints and extraction, setup at SS, hold at SS and hold at FF |
+| `make clock-coupling-tile`, `make clock-coupling-top` | each level's setup and hold with the clock nets' coupling bounded |
+| `make integration-notes`, `make integration-notes-check` | the integration notes written from the build's reports, or compared with the committed ones (`make release` runs the comparison first) |
 | `make checks-selftest` | every own check on a bad input, each of which must fail |
 | `make signoff` | every level from the sources to GDS, the sign-off command at each level, and the own checks |
 
@@ -302,82 +392,62 @@ which may be a link to a cache folder.
 
 ## Open items
 
+- Missed in release 1.3 (section Release 1.3): the bound of coupling on the
+  clock nets at both levels and the top's added cells (16,800 against at
+  most 13,000). The cells come from the top's routed rounds: the round on
+  the tables repaired 342 slews and, once rerouted, left hold at -9.0 ps at
+  FF, with coupling -24.0 ps on 438 endpoints, and the FF rounds with
+  coupling then repaired hold over 3,118 and 956 rerouted nets (5,928 hold
+  cells in all). The rounds neither repair nor hold clock nets; the clock
+  repeater stage after them mends slew only (the run record Release 1.3
+  runs).
+- `make release` was not run at this revision.
+- The top's `clk` pin has 15.83 fF in the slow view (15.92 at TT, 16.06 at
+  FF), where release 1.2's views gave 1.35 fF: the port's net runs about
+  130 um on M6 and M7 from the south edge to the tree's root buffer at the
+  die's centre, 14.7 fF of wire in the view's extraction. The chip's tree
+  must drive that load; why release 1.2's view gave less was not traced.
+- The clock-coupling bound is negative at both levels (tile setup -12.32 ps at SS, hold -54.80 ps at SS and -31.63 ps at FF; top
+  setup -27.92 ps at SS, hold -88.57 ps at SS and -76.21 ps at FF). Most of the change is on nets above the leaves, which
+  already carry double spacing, and the factors (3.5 late, -0.5 early) rest
+  on seven nets and corners at transistor level, rising edges only (the run
+  record Clock coupling bound).
+- The write-bus and partial-bus repeaters (3,640 and 3,020 in release 1.3,
+  against 1,100 and 500) stay missed after the three attempts of release
+  1.1 (the run record Bus repeaters: estimates, placement and strength).
+  Under the coupling terms the buses need their repeaters for delay, not
+  for slew.
 - The two timers differ on `out_ready`'s hold. The view writer's timer
   times the fall from `B2` to `Y` of an AO33x2 whose `A1` and `B1` share a
-  net at 35.6 ps at SS, the open static timer at 43.8 ps, with the same slew
-  (35.8 ps), load (0.53 fF) and derate, so the written hold lies 6.6 to
-  8.3 ps above static timing at SS, 5.2 ps at TT and 3.7 ps at FF. The cause
-  in the writer's timer was not traced. The open timer takes the cell's
-  table for `A1` low (46.08 ps before derate), which that net does not
-  allow; the least table that can occur gives 50.95 ps, and a
-  transistor-level simulation of the cell 50.84 ps, so both timers are
-  early on this arc. The views keep the writer's larger hold (the run record
-  Timing views bounding both timers). The writer also leaves out paths
-  through an arc between two outputs of one cell, which makes the written
-  setup of `out_ready` up to 11.75 ps too small; the correction raises it.
+  net at 35.6 ps at SS, the open static timer at 43.8 ps, and a
+  transistor-level simulation 50.84 ps, so both are early on this arc; the
+  cause in the writer's timer was not traced. The views keep the writer's
+  larger hold (the run record Timing views bounding both timers). The
+  writer also leaves out paths through an arc between two outputs of one
+  cell; the correction raises those setups.
+- The views' tables are corrected and checked in their first row only, at
+  the view's own clock transition, not at the 30 to 37 ps that the
+  constraints' driver gives the tile's clock port at SS.
 - With parasitics read, the open static timer keeps the port load that a
   net was reduced with and takes a later `set_load` only where it is larger.
   The views' correction and check therefore time each output load with the
   parasitics read again.
+- The crosstalk check judges outputs at sign-off's slack less their loss to
+  coupling, because the router's timer takes an output's port reference at
+  another clock arrival (24 to 50 ps lower). 151 register endpoints at the
+  top also time up to 11.79 ps below sign-off in the router's timer, which
+  was not traced. Only the function mode is timed, and coupling between the
+  top's wires and a tile's own wires is not covered.
+- The read data's budgets were derived on the release 1.2 layout and not
+  measured again on release 1.3's (the constraints document, section Read
+  data).
 - Six mutants survive, each with the reason no legal input shows it (the
   verification document, under Surviving mutants).
 - The SRAM's timing and power views are estimates: a typical-only Liberty
   derated by 10%, and 3.5 mW per SRAM.
 - The SS and FF parasitics come from the kit's one set of extraction rules,
   so the fast corner's hold uses the same wires as the slow one.
-- Targets of release 1.1 that stay open after three attempts each (section
-  Release 1.1, and the run record Bus repeaters: estimates, placement and
-  strength): the top's added cells (11,942 in release 1.2 against at most
-  10,000), the write-bus repeaters (3,086 against 1,100) and the partial-bus
-  repeaters (2,684 against 500). Under the coupling terms the buses need
-  their repeaters for delay, not for slew. The slice's placed cells now meet
-  that release's target (219,363 against 221,000).
-- The power by group stays above release 1.0's in the tiles, and more so in
-  release 1.2: 8.6114 mW a tile against 8.4132 mW (8.4209 mW in release 1.1),
-  1.59 mW for the eight. The repair with the coupling terms after global
-  routing moves cells to faster threshold voltages (16.1% SLVT against 10.2%)
-  and resizes the scan flops, and the read data's 30 ps budget takes 631 more
-  hold buffers. The three attempts of release 1.1 are in the run record Tile
-  power: threshold voltages under the coupling terms; none was repeated on
-  the release 1.2 tile.
-- Crosstalk is judged by the project's own check on the router's coupling
-  model, since the sign-off command's timing has no coupling terms. At the
-  top the tiles are timed by their views, so coupling between the top's wires
-  and a tile's own wires is not covered. The worst paths with coupling at the
-  top are scan outputs of the upper tiles, whose scan pins face the die's
-  north edge while every scan port lies on its south edge (+23.51 ps on
-  `u_tile6` to `scan_out[24]`).
-- Coupling on the clock leaves is not modelled. The router's model leaves
-  clock nets out of its coupling terms, so the crosstalk check sees no clock
-  arrival move. At the top every level above the leaves is at double
-  spacing. In the tile the port net, the trunk and the nets into the clock
-  gates are (10 of the 42 nets above the leaves); the four buffer trees under
-  clock gates are not, since the tile built with the rule on every level led
-  to a top that failed setup with coupling by 17.92 ps. The leaves (5,537 um
-  of wire in the tile and 14,555 um at the top in release 1.2) keep the
-  default rules. A bound derived from data nets of the same length and slew
-  was tried on the release 1.1 layouts and gave no usable figure, so it is
-  not a check (the run record Crosstalk on the final layouts, section
-  Coupling switch, hold at SS and the clock tree).
-- The top's repair rounds do not repair clock nets. In one run of release
-  1.2's development a tree net drove four leaf buffers up to 150 um away at
-  337.8 ps of slew at SS, against 320 ps, and sign-off's electrical check
-  failed on it; the release layout has no such net. Nor does a round take out
-  hold cells that later repairs made needless: in the run with the tile's
-  tree at double spacing four of them stood on a path with 161 ps of hold
-  slack at FF (the run record Coupled setup margin at both levels).
-- The read data's 30 ps budget covers an SRAM clock lead 20.4 ps above the
-  highest lead built at SS, not the 25 ps margin of its first derivation
-  (the constraints document, section Read data).
 - The top's tree stage reads -42.4 ps of setup on a partial bus in its stage
-  report where the flow's own repair of that stage ended at +86.0 ps. The
-  repair's session estimates the nets that it built at about half the load
-  that a new session on the saved database gives them (8.39 against 16.78 fF
-  on a 76 um net); what its estimate rests on is not kept in the database
-  and was not found (the floorplan document, Repair and routing). The
-  estimate check compares a new session's estimates with extraction, not
-  those of the repair's own session.
-- Twice the spacing on the long nets was tried against coupling and
-  dropped: the extraction stopped on 58 nets that touched another net's
-  metal although the router reported no violation (the run record Crosstalk
-  on the final layouts). The cause was not traced.
+  report where the flow's own repair of that stage ended at +86.0 ps; what
+  the repair's estimate rests on was not found (the floorplan document,
+  Repair and routing).
