@@ -226,3 +226,57 @@ wrote nothing::
    FAIL: integration notes, the sign-off run failed flat-timing, which the notes do not list as missed
 
 and on an unchanged copy it wrote the committed notes.
+
+Clean sign-off, views and release bars at the release revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision fad39ba, tag ``release-1.3``, adds the notes of 5f61933's build,
+their generator's change and these records to 5f61933, and keeps the layout
+revision dba7ab6. A fresh clone of it, with ``build/`` pointing at an empty
+folder and the locked limits beside it, ran ``make signoff THREADS=8``::
+
+   revision fad39baca35eb07eface021244422c6d5cf4aa28, 8 threads, started 2026-12-25T06:08:31Z
+   pass tile-final (254 s)
+   pass tile-views (32 s)
+   pass tile-view-arcs (973 s)
+   pass top-final (430 s)
+   pass signoff-tile (994 s)
+   SIGNOFF PASS grebe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   FAIL clock-coupling-top (326 s)
+   FAIL clock-coupling-tile (220 s)
+   SIGNOFF PASS grebe_bf: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   pass crosstalk-top (30 s)
+   signoff: 21 passed, 2 failed, ended 2026-12-25T07:39:55Z
+
+It took 91 minutes. Every verdict line of both sign-off runs and of the own
+checks equals the run at 5f61933 but for the seconds, and the ``--record``
+runs wrote ``runs/signoff.csv`` unchanged. While the top's sign-off ran, once
+the check lanes had ended, the same clone made the top's three corrected
+views (``make -j6 build/handoff/grebe_bf_slow.lib build/handoff/grebe_bf_fast.lib
+build/handoff/grebe_bf_typical.lib``, 36 minutes), and after it
+``make -j14 views`` (21 minutes), which made the rest::
+
+   PASS: pin plan of build/grebe_bf/final/grebe_bf.def keeps the hub order
+   PASS: power view build/handoff/grebe_bf.power.txt.new, groups within 0.01 mW of the sign-off total
+   PASS: build/handoff/grebe_bf.lef matches the DEF and the GDS
+   grebe_bf_slow.lib: timing model at SS, 0.63 V, 100.0 C, bounding static timing of the layout, 808 of 1208 input check tables raised, 474 of 594 late output tables raised and 492 of 594 early output tables lowered
+   grebe_bf_fast.lib: timing model at FF, 0.77 V, 0.0 C, bounding static timing of the layout, 921 of 1208 input check tables raised, 474 of 594 late output tables raised and 592 of 594 early output tables lowered
+   grebe_bf_typical.lib: timing model at TT, 0.70 V, 25.0 C, bounding static timing of the layout, 902 of 1208 input check tables raised, 474 of 594 late output tables raised and 593 of 594 early output tables lowered
+   PASS: liberty-check top, 1664 points of 108 arcs (728 at columns, 648 between columns, 288 at the constraints' loads and transitions) bound static timing (at most +0.000 ps optimistic, slow in_data[0] setup_fall at 10, column, limit 0.01 ps) and lie at most +2.242 ps beyond the more pessimistic timer (fast out_valid clock_to_output_max_fall at 184.032, column, limit 2 ps or 2%)
+
+The same clone then ran ``make release SIGNOFF_JOBS=14``. Its comparison of
+the notes passed first::
+
+   build/notes/integration.rst: release 1.3, layout revision dba7ab6, 123 figures from build
+   PASS: integration-notes-check, doc/integration.rst is what build gives
+
+The tile's run with the release bars::
+
+   SIGNOFF PASS grebe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's run with the release bars had not ended when this record was
+committed.
+
+Continuous integration (``bash .ci/run`` with ``HOME`` an empty folder) on
+another fresh clone of fad39ba gave ``ci: 10 passed, 0 failed`` in 10
+minutes.

@@ -394,13 +394,22 @@ which may be a link to a cache folder.
 
 - Missed in release 1.3 (section Release 1.3): the bound of coupling on the
   clock nets at both levels and the top's added cells (16,800 against at
-  most 13,000). The cells come from the top's routed rounds: the round on
-  the tables repaired 342 slews and, once rerouted, left hold at -9.0 ps at
-  FF, with coupling -24.0 ps on 438 endpoints, and the FF rounds with
-  coupling then repaired hold over 3,118 and 956 rerouted nets (5,928 hold
-  cells in all). The rounds neither repair nor hold clock nets; the clock
-  repeater stage after them mends slew only (the run record Release 1.3
-  runs).
+  most 13,000, `make top-added-cells` on the build of 5f61933). Of them
+  5,928 are hold cells: 1,840 on SRAM address and control nets, 1,300 on
+  the sample input, 1,287 on the write bus, 1,029 on the scanline outputs
+  and 472 on other nets. 2,086 of them come from the FF rounds with
+  coupling: the routed round found 368 pins over the slew limit and 69 over
+  the capacitance limit, routed 763 nets again and left hold at -9.0 ps at
+  FF (-24.0 ps with coupling), and the two FF rounds then inserted 1,590
+  and 496 hold buffers, 48 of the first round's 213 endpoints for the 3 ps
+  margin alone. The rest come from the repairs after the tree and after
+  global routing. Three settings of the coupled hold margin were run (3 ps
+  before the views' new sampling: 12,233 added cells, but hold with
+  coupling at FF -1.51 ps in the check; 12 ps: 13,790, but 32,536 top
+  cells in all in a clean run, with an SRAM lead outside its band; 3 ps on the final views:
+  16,800); the slew repair's rerouting, the cause, was not changed. The
+  rounds neither repair nor hold clock nets; the clock repeater stage after
+  them mends slew only (the run record Release 1.3 runs).
 - `make release` was not run at this revision.
 - The top's `clk` pin has 15.83 fF in the slow view (15.92 at TT, 16.06 at
   FF), where release 1.2's views gave 1.35 fF: the port's net runs about
