@@ -68,4 +68,6 @@ b24    grebe_bf    sign-off timing       +96.9   0        +7.8   0         .    
 c10    both        clean make signoff    .       .        .      .         .       .         266f400 stopped: hold margin 12 at FF, sram-lead failed
 c11    both        clean make signoff    .       .        .      .         .       .         fad988b stopped: clock leaf slew, SRAM 5 hold
 c12    both        clean make signoff    +110.7  0        +11.2  0         0       .         dba7ab6, SIGNOFF PASS at both levels (release-1.3)
+c13    both        clean make signoff    +110.7  0        +11.2  0         0       .         5f61933, equal figures, views (release-1.3)
+c14    both        signoff, views, bars  +110.7  0        +11.2  0         0       .         fad39ba, SIGNOFF PASS, release 1.3 (release-1.3)
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

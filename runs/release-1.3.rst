@@ -274,8 +274,12 @@ The tile's run with the release bars::
 
    SIGNOFF PASS grebe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's run with the release bars had not ended when this record was
-committed.
+and the top's::
+
+   SIGNOFF PASS grebe_bf: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make release`` took 51 minutes (08:24 to 09:15). Both levels pass the
+release bars, with the lock compared.
 
 Continuous integration (``bash .ci/run`` with ``HOME`` an empty folder) on
 another fresh clone of fad39ba gave ``ci: 10 passed, 0 failed`` in 10

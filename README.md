@@ -9,34 +9,36 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: release 1.3 (tag `release-1.3`).** Its layouts and checks are
-those of revision dba7ab6: later commits change documents, run records and
-the integration notes' generator only. Fresh clones of dba7ab6 and of
-5f61933 each ran `make signoff` in one piece, with equal figures: SIGNOFF
-PASS for the tile (`signoff/grebe_tile.toml`, 27 passed) and for the top
+**Status: release 1.3, at revision fad39ba (tag `release-1.3`).** Its
+layouts and checks are those of revision dba7ab6: later commits change
+documents, run records and the integration notes' generator only. A fresh
+clone of the release revision ran `make signoff` in one piece: SIGNOFF PASS
+for the tile (`signoff/grebe_tile.toml`, 27 passed) and for the top
 (`signoff/grebe_bf.toml`, 29 passed), and every own check passed except the
 new bound of coupling on the clock nets at both levels, a target that release
-1.3 misses (section Release 1.3). The clone of 5f61933 ran `make views`, and
-the integration notes (`doc/integration.rst`) were written from that build.
-`make release` was not run at this revision. Continuous integration passed
-on a fresh clone of dba7ab6 (10 of 10 steps). Release 1.2 stays buildable
-from its tag `release-1.2` (revision eb419c0), release 1.1 from
-`release-1.1` (4c22f1f) and release 1.0 from `release-1.0` (bf792af). No
-limit stands open: `signoff/pending` holds no row. The RTL is frozen at
-revision f087a0c, and the testbench is the one the locked limits hold. The
-chip team's reference is the integration notes.
+1.3 misses (section Release 1.3). The same clone then ran `make views`, whose
+checks passed, and `make release`: SIGNOFF PASS with the release bars for the tile (28 passed) and for the top (30 passed). The integration notes that its
+build writes equal the committed ones (`doc/integration.rst`). Earlier clean
+runs at dba7ab6 and 5f61933 gave the same figures. Continuous integration
+passed on another fresh clone of the release revision (10 of 10 steps).
+Release 1.2 stays buildable from its tag `release-1.2` (revision eb419c0),
+release 1.1 from `release-1.1` (4c22f1f) and release 1.0 from `release-1.0`
+(bf792af). No limit stands open: `signoff/pending` holds no row. The RTL is
+frozen at revision f087a0c, and the testbench is the one the locked limits
+hold. The chip team's reference is the integration notes.
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` at dba7ab6 (the run record
-Release 1.3 runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
+Every figure comes from the clean `make signoff` at the release revision
+fad39ba, equal to those at dba7ab6 and 5f61933 (the run record Release 1.3
+runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
 run column names another step. The sign-off command's check that made a
 figure is named in the run column.
 
 | Target | Limit | Tile | Top | Run |
 |---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS | PASS | `make signoff` |
-| release bars | SIGNOFF PASS with `--release` | not run | not run | `make release` |
+| release bars | SIGNOFF PASS with `--release` | PASS | PASS | `make release` |
 | setup slack, SS, 0.63 V, 100 C, 5% OCV | at least 0 | +53.5 ps | +110.7 ps | slack |
 | hold slack, FF | at least 0 | +7.9 ps | +11.2 ps | slack |
 | flat timing across the levels | at least 0 | | setup +50.6 ps, hold +8.1 ps | `make flat-timing` |
@@ -76,13 +78,13 @@ that `make release` compares; the tile's read-data budgets are those the
 constraints document derives; and the tile's power is won back with delay
 cells for hold and a threshold-voltage recovery after its routed round. The
 RTL and the testbench are those of release 1.0. The figures come from the
-clean `make signoff` of dba7ab6, repeated with equal figures at 5f61933,
-and the `make views` of the clone of 5f61933 (the run record Release 1.3
-runs).
+clean `make signoff`, `make views` and `make release` of a fresh clone of
+the release revision fad39ba, with the same figures as the clean runs at
+dba7ab6 and 5f61933 (the run record Release 1.3 runs).
 
 | Target | Release 1.2 | Release 1.3 | Met |
 |---|---|---|---|
-| SIGNOFF PASS, tile and top, lock compared, and the release bars | pass | SIGNOFF PASS at both levels in `make signoff`; `make release` not run | sign-off yes; release bars not run |
+| SIGNOFF PASS, tile and top, lock compared, and the release bars | pass | SIGNOFF PASS at both levels in `make signoff`, and with the release bars in `make release` | yes |
 | setup with coupling at SS, each level, enforced by the check | +46.39, +23.51 ps (check's limit 0) | +28.61 ps, +23.48 ps (limit 10, outputs at sign-off's port reference) | yes |
 | coupled setup on sign-off's 100 worst top endpoints | not timed | at least +34.54 ps | yes |
 | plain slack, crosstalk check against sign-off, each level | top +86.79 against +66.0 ps; tile +75.97 against +80.3 ps | tile +53.47 against +53.51 ps; top +101.87 against +110.69 ps, the worst of the check on an endpoint that the router's timer times lower; no endpoint more than 1 ps above sign-off's, outputs 24 to 50 ps below it in the router's timer (reason in the run record Crosstalk on the final layouts) | yes, with the reason for outputs |
@@ -98,7 +100,7 @@ runs).
 | top cells added by the flow, at most 13,000 | 11,942 | 16,800 (5,928 hold cells) | missed |
 | flat timing, setup and hold | +75.4, +9.5 ps | +50.6, +8.1 ps | yes |
 | integration notes | release 1.1's figures | every figure from the release build, by `flow/common/integration_notes.py`, compared by `make release` | yes |
-| everything release 1.2 passed still passes | all pass | every own check, the views' checks and CI pass; the release bars were not run | yes, apart from the release bars |
+| everything release 1.2 passed still passes | all pass | every own check, the views' checks, the release bars and CI pass | yes |
 
 The changes:
 
@@ -410,7 +412,6 @@ which may be a link to a cache folder.
   16,800); the slew repair's rerouting, the cause, was not changed. The
   rounds neither repair nor hold clock nets; the clock repeater stage after
   them mends slew only (the run record Release 1.3 runs).
-- `make release` was not run at this revision.
 - The top's `clk` pin has 15.83 fF in the slow view (15.92 at TT, 16.06 at
   FF), where release 1.2's views gave 1.35 fF: the port's net runs about
   130 um on M6 and M7 from the south edge to the tree's root buffer at the
