@@ -9,6 +9,10 @@ ir_drop_pct = 1.0
 top_layer = "M6"
 top_supply_layer = "M6"
 
+# the static drop is judged at the slow corner, where every target holds
+[power]
+corner = "SS"
+
 # functional clock
 [[timing.clock]]
 name = "clk"

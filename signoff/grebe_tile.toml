@@ -42,14 +42,14 @@ reason = "a lane keeps only the 14-bit sample field of its 16 bits (Grebe-BF int
 [[timing.port]]
 name = "rd_data_*"
 modes = ["func"]
-input_ns = [0.1, 0.24]
+input_ns = [0.025, 0.25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "rd_data_*"
 modes = ["shift"]
-input_pct = [1, 24]
+input_pct = [0.25, 25]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
