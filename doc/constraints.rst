@@ -169,7 +169,7 @@ Resulting budgets
 ~~~~~~~~~~~~~~~~~
 
 In shift the maximum delays take the same shares of the 10 ns period (67% and
-24%). The minimum delays are the same in both modes, because hold does not
+25%). The minimum delays are the same in both modes, because hold does not
 scale with the period. Tile ports have the same drivers and loads as the top's.
 
 ===========================================  ======  ============  ===========

@@ -46,7 +46,9 @@ Both handshakes follow the usual valid/ready rules. A beat is transferred in a
 cycle where valid and ready are both high. While ``out_valid`` is high and
 ``out_ready`` is low, ``out_line`` and ``out_data`` hold. ``in_ready`` never
 depends on ``in_tag`` or ``in_data`` in the same cycle, and ``out_valid`` never
-depends on ``out_ready`` in the same cycle.
+depends on ``out_ready`` in the same cycle. After the memory clear, ``in_ready``
+is high unless the input holds two beats, the first of which waits for the
+memory, the injector or a copy.
 
 Input beats
 -----------
@@ -165,7 +167,9 @@ any other index                                       ``in_error`` set; an open 
 A frame is complete when its 64th channel is written. It then runs once and
 gives NL output blocks, scanline 0 first, each with ``out_line`` = s. Runs give
 their blocks in the order the frames were completed. A frame closed unrun gives
-no output, and the words it wrote stay in the memory.
+no output, and the words it wrote stay in the memory. ``in_error`` rises in the
+cycle after the slice acts on the erroneous burst, which can be any number of
+cycles after its transfer while it waits behind a run.
 
 Configuration
 -------------
@@ -202,9 +206,10 @@ commit after the 64th burst of a frame         that frame runs with the old tabl
 second commit before the first is copied       its beat is held, like any configuration
                                                beat, until the first copy is done
 ``out_ready`` held low                         blocks wait in the output FIFO; when it is
-                                               full the run pauses between scanlines and the
-                                               input stops once the next frame is complete;
-                                               nothing is lost and the order is kept
+                                               full the run pauses between scanlines, and
+                                               the next sample burst waits in the input
+                                               until the run has read the memory; nothing
+                                               is lost and the order is kept
 reset during any of the above                  see Reset
 =============================================  =============================================
 
@@ -239,7 +244,7 @@ sum tree and output FIFO           empty; blocks not yet taken are lost
 
 ``in_ready`` and ``out_valid`` may fall in the first cycle after ``rst_n`` is
 first sampled low, are low from the second cycle on, and stay low until the
-memory clear has ended. With R the first edge at which ``rst_n`` is sampled
+memory clear has ended. ``in_error`` is low from the fourth cycle on. With R the first edge at which ``rst_n`` is sampled
 high again, ``in_ready`` is first high after edge R+n, with n from 64 to 80. An input beat transferred at the
 edge where ``rst_n`` is first sampled low, or at the next edge, is lost, and
 so is every beat still held in the input. A frame whose 64th burst was still
@@ -256,7 +261,8 @@ Throughput
 With the input saturated and ``out_ready`` high, a frame takes at most 400
 cycles: 64 load cycles, 320 run cycles of one window a cycle, and the turnaround
 between them. The slice then delivers NL scanlines of 16 samples every 400 ns,
-40 MS/s for each scanline.
+40 MS/s for each scanline. The time from a frame's 64th burst to its first
+block is free. It is 32 cycles with ``out_ready`` high and no copy waiting.
 
 Tile ports
 ----------

@@ -160,13 +160,13 @@ The targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold is also met at FF.
 The top's clock tree balances its registers to the tiles' internal registers,
 not to the tile clock pins. Port registers stay within 50 ps (5% of the period)
 of the mean clock arrival, since the port budgets count from that mean. Each
-SRAM clock pin is clocked about 80 ps before the registers that drive its
-inputs. The SRAM needs its inputs held 50 ps after its clock and the hold
-uncertainty is 8 ps, so data launched at the same edge must reach none of the
-4,224 SRAM input pins (256 data, 6 address, write and chip enable, sixteen
-times) sooner than 58 ps after the SRAM clock. The early SRAM clock gives that
-margin without a delay chain on each pin, and the read path gains the same
-80 ps.
+SRAM clock pin is clocked before the registers that drive its inputs, by 64.8
+to 131.6 ps at SS as built (README, Targets and results). The SRAM needs its
+inputs held 50 ps after its clock and the hold uncertainty is 8 ps, so data
+launched at the same edge must reach none of the 4,224 SRAM input pins (256
+data, 6 address, write and chip enable, sixteen times) sooner than 58 ps after
+the SRAM clock. The early SRAM clock gives that margin without a delay chain on
+each pin, and the read path gains the same lead.
 
 Reset
 -----
@@ -213,10 +213,10 @@ ports                               1       inputs into registers, outputs from 
 There is no timing exception. The tile's port budgets are derived in the
 constraints document.
 
-The read loop is the tightest path between the levels. With the SRAM clock
-80 ps early, its data leaves the SRAM about 305 - 80 = 225 ps after the mean
+The read loop is the tightest path between the levels. With the smallest lead
+built, its data leaves the SRAM at most 305 - 64.8 = 240 ps after the mean
 clock edge at SS. With 80 um of wire and the holding register's setup and the
-uncertainty, about 600 ps of the cycle remain.
+uncertainty, about 585 ps of the cycle remain.
 
 Size
 ----
