@@ -338,7 +338,7 @@ $(HANDOFF_WORK)/integration.txt: $(foreach corner,slow typical fast,$(HANDOFF)/g
 # integration notes, written from the reports of the release build into doc/integration.rst, which
 # is committed. The reports are read where the build left them and are never prerequisites, so
 # that no layout or view run starts from here.
-RELEASE := 1.3
+RELEASE := 1.4
 NOTES := doc/integration.rst
 NOTES_TEMPLATE := doc/integration.rst.in
 NOTES_SCRIPT := flow/common/integration_notes.py
@@ -374,14 +374,17 @@ integration-notes-check:
 #   figure    the flat setup slack set to 0.7 ps, which must fail on the difference
 #   missing   the top's coupled setup report removed, which must fail on the missing report
 #   unparsed  the power view's total line cut short, which must fail on the line it cannot parse
-NOTES_SELFTEST_CASES := copy figure missing unparsed
+#   corner    the tile's power stated at TT, which must fail on the two levels' power corners
+NOTES_SELFTEST_CASES := copy figure missing unparsed corner
 notes_bad_figure = sed -i 's/^\(flat-timing setup .* worst slack \)[0-9.]* ps/\10.7 ps/' $(1)/checks/flat/setup.log
 notes_bad_missing = rm $(1)/grebe_bf/crosstalk/setup_slow.rpt
 notes_bad_unparsed = sed -i 's/^total .*/total/' $(1)/handoff/grebe_bf.power.txt
+notes_bad_corner = sed -i 's/, corner SS"/, corner TT"/' $(1)/signoff/grebe_tile/report.json
 NOTES_EXPECT_copy := ^PASS: integration-notes-check
 NOTES_EXPECT_figure := ^+.*+0\.7 ps of
 NOTES_EXPECT_missing := ^FAIL: integration notes, missing report .*/grebe_bf/crosstalk/setup_slow\.rpt
 NOTES_EXPECT_unparsed := ^FAIL: integration notes, cannot parse .*/handoff/grebe_bf\.power\.txt
+NOTES_EXPECT_corner := ^FAIL: integration notes, the two levels' power was computed at different corners
 
 notes_copy = rm -rf $(2) && mkdir -p $(2) && for file in $(1); do \
 		test -f $(NOTES_SOURCE)/$$file || { echo "FAIL: integration-notes-selftest, missing $(NOTES_SOURCE)/$$file"; exit 1; }; \
@@ -400,6 +403,7 @@ integration-notes-selftest:
 			figure) $(call notes_bad_figure,$$bad/build) ;; \
 			missing) $(call notes_bad_missing,$$bad/build) ;; \
 			unparsed) $(call notes_bad_unparsed,$$bad/build) ;; \
+			corner) $(call notes_bad_corner,$$bad/build) ;; \
 		esac; \
 		$(MAKE) --no-print-directory integration-notes-check NOTES=$(NOTES_BAD)/reference.rst NOTES_SOURCE=$$bad/build \
 			NOTES_DIR=$$bad/notes > $$bad/check.log 2>&1; \
@@ -411,10 +415,11 @@ integration-notes-selftest:
 		case $$case in \
 			copy) expect='$(NOTES_EXPECT_copy)' ;; figure) expect='$(NOTES_EXPECT_figure)' ;; \
 			missing) expect='$(NOTES_EXPECT_missing)' ;; unparsed) expect='$(NOTES_EXPECT_unparsed)' ;; \
+			corner) expect='$(NOTES_EXPECT_corner)' ;; \
 		esac; \
 		if ! grep -q "$$expect" $$bad/check.log; then tail -n 5 $$bad/check.log; \
 			echo "FAIL: integration-notes-selftest, the $$case case did not end for its own reason"; exit 1; fi; \
 		grep "$$expect" $$bad/check.log | grep -v '^PASS' | head -n 1; grep '^\(PASS\|FAIL\): integration-notes-check' $$bad/check.log; \
 		echo "selftest: integration-notes-check ended as expected on the $$case case"; \
 	done; \
-	echo "PASS: integration-notes-selftest, the check failed on a changed figure, a missing report and an unparsed line"
+	echo "PASS: integration-notes-selftest, the check failed on a changed figure, a missing report, an unparsed line and a power corner that differs between the levels"

@@ -587,6 +587,20 @@ def power(build, top, tile, fields):
                   power_logic=number(float(logic.group(1))), power_clock=number(float(clock.group(1))),
                   power_total=number(float(total.group(1))), power_budget=number(float(budget.group(1))))
 
+    # the corner of the power and of the drop computed from it, as each level's run states it
+    corners = set()
+    for level, report in (("top", top), ("tile", tile)):
+        where = f"the {level}'s sign-off run"
+        item = check_item(report, "power", "total", where)
+        match = re.search(r", corner (\S+)$", item)
+        require(match, f"cannot parse the corner of {where}'s power: {item}")
+        corners.add(match.group(1))
+    require(len(corners) == 1, f"the two levels' power was computed at different corners: {sorted(corners)}")
+    corner = corners.pop()
+    require(corner in fields["voltage"], f"the power corner {corner} is none of the views' corners")
+    fields.update(power_corner=corner, power_voltage=fields["voltage"][corner],
+                  power_temperature=fields["temperature"][corner])
+
     derate = build.find("handoff/grebe_bf.func.sdc", r"^set_timing_derate -cell_delay -late (\S+) \[get_lib_cells \{fakeram")
     fields["sram_derate"] = short(round((float(derate.group(1)) - 1) * 100, 3))
 
