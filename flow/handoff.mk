@@ -384,7 +384,7 @@ NOTES_EXPECT_copy := ^PASS: integration-notes-check
 NOTES_EXPECT_figure := ^+.*+0\.7 ps of
 NOTES_EXPECT_missing := ^FAIL: integration notes, missing report .*/grebe_bf/crosstalk/setup_slow\.rpt
 NOTES_EXPECT_unparsed := ^FAIL: integration notes, cannot parse .*/handoff/grebe_bf\.power\.txt
-NOTES_EXPECT_corner := ^FAIL: integration notes, the two levels' power was computed at different corners
+NOTES_EXPECT_corner := ^FAIL: integration notes, the two levels. power was computed at different corners
 
 notes_copy = rm -rf $(2) && mkdir -p $(2) && for file in $(1); do \
 		test -f $(NOTES_SOURCE)/$$file || { echo "FAIL: integration-notes-selftest, missing $(NOTES_SOURCE)/$$file"; exit 1; }; \
