@@ -291,7 +291,8 @@ through M5 and M6 straps. The slice is fed at its M9 straps, where the chip's
 grid lands.
 
 The static drop limit of 3% per rail is shared between the levels, because
-their drops add: 2.0% for the top and 1.0% for the tile. Every SRAM is assumed
+their drops add: 2.0% for the top and 1.0% for the tile. Each level's drop is
+judged at SS, from its power on the workload there. Every SRAM is assumed
 to draw 3.5 mW. That figure is an estimate, since the SRAM view is abstract.
 
 Verification

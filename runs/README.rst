@@ -70,4 +70,6 @@ c11    both        clean make signoff    .       .        .      .         .    
 c12    both        clean make signoff    +110.7  0        +11.2  0         0       .         dba7ab6, SIGNOFF PASS at both levels (release-1.3)
 c13    both        clean make signoff    +110.7  0        +11.2  0         0       .         5f61933, equal figures, views (release-1.3)
 c14    both        signoff, views, bars  +110.7  0        +11.2  0         0       .         fad39ba, SIGNOFF PASS, release 1.3 (release-1.3)
+c15    both        clean make signoff    +110.7  0        +11.2  0         0       .         8b36bb2, drop at SS 0.27% / 1.62% (release-1.4)
+c16    both        clean make signoff    +110.7  0        +11.2  0         0       .         a14238c, power at SS 6.854 / 167.1 mW, same DEFs
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

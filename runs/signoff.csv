@@ -8,7 +8,7 @@ grebe_bf,excepted_endpoints,0
 grebe_bf,exceptions,2
 grebe_bf,hold_slack_ns,0.011172
 grebe_bf,period_ns,1
-grebe_bf,power_mw,180.296
+grebe_bf,power_mw,167.089
 grebe_bf,setup_slack_ns,0.110688
 grebe_bf,synth_cells,14408
 grebe_bf,timed_endpoints,44430
@@ -22,7 +22,7 @@ grebe_tile,excepted_endpoints,0
 grebe_tile,exceptions,2
 grebe_tile,hold_slack_ns,0.007913
 grebe_tile,period_ns,1
-grebe_tile,power_mw,8.28665
+grebe_tile,power_mw,6.85397
 grebe_tile,setup_slack_ns,0.053512
 grebe_tile,synth_cells,20762
 grebe_tile,timed_endpoints,18172

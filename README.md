@@ -9,19 +9,20 @@ of a hardened tile (`grebe_tile`) inside the top (`grebe_bf`).
 
 ![Routed slice](doc/pictures/grebe_bf_routed.png)
 
-**Status: release 1.3, at revision fad39ba (tag `release-1.3`).** Its
-layouts and checks are those of revision dba7ab6: later commits change
-documents, run records and the integration notes' generator only. A fresh
-clone of the release revision ran `make signoff` in one piece: SIGNOFF PASS
-for the tile (`signoff/grebe_tile.toml`, 27 passed) and for the top
+**Status: release 1.4 (tag `release-1.4`).** Its layouts are those of
+release 1.3, built by the same scripts; its sign-off judges the static drop
+of both levels at SS and binds the tile's read-data ports at their derived
+budgets (section Release 1.4). Its layout revision is 25b974f: later commits
+change documents, run records and the integration notes only. A fresh clone
+of a14238c ran `make signoff` in one piece: SIGNOFF PASS for the tile
+(`signoff/grebe_tile.toml`, 27 passed) and for the top
 (`signoff/grebe_bf.toml`, 29 passed), and every own check passed except the
-new bound of coupling on the clock nets at both levels, a target that release
-1.3 misses (section Release 1.3). The same clone then ran `make views`, whose
-checks passed, and `make release`: SIGNOFF PASS with the release bars for the tile (28 passed) and for the top (30 passed). The integration notes that its
-build writes equal the committed ones (`doc/integration.rst`). Earlier clean
-runs at dba7ab6 and 5f61933 gave the same figures. Continuous integration
-passed on another fresh clone of the release revision (10 of 10 steps).
-Release 1.2 stays buildable from its tag `release-1.2` (revision eb419c0),
+bound of coupling on the clock nets at both levels, a target missed since
+release 1.3 (section Release 1.3), and `make views`, whose checks passed.
+Revision 25b974f mends the notes' self-test only; the same clone, updated to
+it, ran `make signoff` again (its layout steps up to date) with the same
+verdicts, and wrote the integration notes (`doc/integration.rst`). Release 1.3 stays buildable from its tag
+`release-1.3` (revision fad39ba), release 1.2 from `release-1.2` (eb419c0),
 release 1.1 from `release-1.1` (4c22f1f) and release 1.0 from `release-1.0`
 (bf792af). No limit stands open: `signoff/pending` holds no row. The RTL is
 frozen at revision f087a0c, and the testbench is the one the locked limits
@@ -29,10 +30,9 @@ hold. The chip team's reference is the integration notes.
 
 ## Targets and results
 
-Every figure comes from the clean `make signoff` at the release revision
-fad39ba, equal to those at dba7ab6 and 5f61933 (the run record Release 1.3
-runs), whose `--record` runs wrote `runs/signoff.csv`, unless the
-run column names another step. The sign-off command's check that made a
+Every figure comes from the `make signoff` at 25b974f, equal to those of
+the clean runs at a14238c and 8b36bb2 (the run record Release 1.4 runs), whose `--record` runs wrote
+`runs/signoff.csv`, unless the run column names another step. The sign-off command's check that made a
 figure is named in the run column.
 
 | Target | Limit | Tile | Top | Run |
@@ -49,7 +49,7 @@ figure is named in the run column.
 | SLVT share of cells | at most 25% | 6.4% | 14.9% | floorplan check, final layouts |
 | starting utilization | 58% tile, 52% top | 57.4% | 52.1% | floorplan check |
 | outline | 1:3 tile, 1.6:1 top | 47.1 x 136.1 um | 496.4 x 310.2 um | floorplan check |
-| static IR drop, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.28% | 1.45% | ir |
+| static IR drop at SS, from the power at SS, SRAMs at 3.5 mW (estimate) | 1.0% tile, 2.0% top | 0.27% (VSS; VDD 0.26%) | 1.62% (VDD; VSS 1.45%) | ir |
 | scan chains | at most 1,500 flops | 4 of 1,110 to 1,111 | 32 of 1,324 to 1,326 | `make scan-shift` |
 | bit-slice report | every lane register in its band | pass | pass | `make tile-bitslice-final`, `make top-bitslice` |
 | timing views against the routed layout | no point more than 0.01 ps optimistic against static timing, none more than 2 ps or 2% beyond the more pessimistic timer | pass, 1,376 points of 84 arcs, 228 of them at the constraints' loads and transitions | pass, 1,664 points of 108 arcs, 288 of them at the constraints' loads and transitions | `make tile-liberty-check`, `make top-liberty-check` |
@@ -58,12 +58,39 @@ figure is named in the run column.
 | line and branch coverage | 90% | 100%, 100% | 100%, 100% | coverage |
 | cells (planned 25,000 and 13,000) | estimates | 20,762 synthesized, 23,746 placed | 14,408 synthesized, 31,024 placed, 16,800 of them added by the flow | size, placement, `make top-added-cells` |
 | cells of the slice, placed | estimate 213,000 | | 220,992 (top and eight tiles) | placement |
-| power, workload, TT | | 8.2866 mW | 180.3 mW, SRAMs at 3.5 mW each and by their Liberty tables | power, power view |
+| power, workload, SS | | 6.854 mW | 167.1 mW, SRAMs at 3.5 mW each and by their Liberty tables | power, power view |
 
 Timing rests on the SRAM's typical-only view derated by 10%, so the read
 paths, the SRAM power and the drop are estimates. A DRC run covers a sample
 of windows of each level, and the SRAMs in it are abstract views (the
 integration notes, section Sign-off coverage).
+
+## Release 1.4
+
+Release 1.4 is tag `release-1.4`. Both levels' locked limits set the power
+corner to SS, so the sign-off command computes the power on the workload and
+the static drop from it at SS, 0.63 V, 100 C, where every target holds;
+release 1.3 computed both at TT. The tile's sign-off configuration binds
+`rd_data_*` at the budgets that the constraints document derives, 25 to
+250 ps in function and 0.25% to 25% of the period in shift, which its
+constraints apply; it bound 100 to 240 ps and 1% to 24% before. The
+integration notes state the corner of the power and the drop. The RTL, the
+constraints and the layout scripts are those of release 1.3. Figures from
+the `make signoff` at 25b974f and the clean runs at a14238c and 8b36bb2 (the
+run record Release 1.4 runs).
+
+| Target | Release 1.3 | Release 1.4 | Met |
+|---|---|---|---|
+| static drop, tile, at most 1.0% | 0.28% at TT | 0.27% at SS (VDD 0.26%) | yes |
+| static drop, top, at most 2.0% | 1.45% at TT | 1.62% at SS (VSS 1.45%) | yes |
+| power on the workload, tile and top | 8.2866 mW, 180.3 mW at TT | 6.854 mW, 167.1 mW at SS | figures |
+| tile read-data bounds in sign-off, function and shift | 100 to 240 ps, 1% to 24% | 25 to 250 ps, 0.25% to 25%, met by the constraints | yes |
+| SIGNOFF PASS both levels, timing figures | pass | pass, every timing figure equal to release 1.3's | yes |
+
+Both levels meet their share at SS, so the grid is unchanged. The drop in
+millivolts is about the same at both corners (10.2 mV on the top's VDD):
+the cells draw less at the lower supply, the SRAMs' estimate does not, and
+the top's current rises from about 258 to 265 mA.
 
 ## Release 1.3
 
@@ -394,7 +421,7 @@ which may be a link to a cache folder.
 
 ## Open items
 
-- Missed in release 1.3 (section Release 1.3): the bound of coupling on the
+- Missed since release 1.3 (section Release 1.3): the bound of coupling on the
   clock nets at both levels and the top's added cells (16,800 against at
   most 13,000, `make top-added-cells` on the build of 5f61933). Of them
   5,928 are hold cells: 1,840 on SRAM address and control nets, 1,300 on
@@ -449,8 +476,8 @@ which may be a link to a cache folder.
   was not traced. Only the function mode is timed, and coupling between the
   top's wires and a tile's own wires is not covered.
 - The read data's budgets were derived on the release 1.2 layout and not
-  measured again on release 1.3's (the constraints document, section Read
-  data).
+  measured again on release 1.3's, which release 1.4 keeps (the constraints
+  document, section Read data).
 - Six mutants survive, each with the reason no legal input shows it (the
   verification document, under Surviving mutants).
 - The SRAM's timing and power views are estimates: a typical-only Liberty
