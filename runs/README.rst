@@ -72,4 +72,5 @@ c13    both        clean make signoff    +110.7  0        +11.2  0         0    
 c14    both        signoff, views, bars  +110.7  0        +11.2  0         0       .         fad39ba, SIGNOFF PASS, release 1.3 (release-1.3)
 c15    both        clean make signoff    +110.7  0        +11.2  0         0       .         8b36bb2, drop at SS 0.27% / 1.62% (release-1.4)
 c16    both        clean make signoff    +110.7  0        +11.2  0         0       .         a14238c, power at SS 6.854 / 167.1 mW, same DEFs
+c17    both        signoff, views, bars  +110.7  0        +11.2  0         0       .         25b974f and 7e77eaf, SIGNOFF PASS, release 1.4
 =====  ==========  ====================  ======  =======  =====  ========  ======  ========  ===========================================

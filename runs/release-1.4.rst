@@ -89,3 +89,14 @@ pessimistic timer), and ``make integration-notes`` wrote the notes of
 release 1.4 from that build. The views and notes that the clone wrote at
 a14238c differed from these only in the layout revision that the notes
 name.
+
+Release bars and CI at the release revision
+-------------------------------------------
+
+The same clone, updated to the release revision 7e77eaf, ran
+``make release SIGNOFF_JOBS=10`` in 52 minutes: integration-notes-check
+PASS (the committed notes are what its build gives), SIGNOFF PASS
+grebe_tile with the release bars (28 passed) and SIGNOFF PASS grebe_bf with
+the release bars (30 passed, power 167.09 mW, setup +110.69 ps, hold
++11.17 ps). ``bash .ci/run`` with an empty HOME on a fresh clone of 7e77eaf
+gave ci: 10 passed, 0 failed, in about 10 minutes.

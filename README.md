@@ -21,7 +21,11 @@ bound of coupling on the clock nets at both levels, a target missed since
 release 1.3 (section Release 1.3), and `make views`, whose checks passed.
 Revision 25b974f mends the notes' self-test only; the same clone, updated to
 it, ran `make signoff` again (its layout steps up to date) with the same
-verdicts, and wrote the integration notes (`doc/integration.rst`). Release 1.3 stays buildable from its tag
+verdicts, and wrote the integration notes (`doc/integration.rst`). At the
+release revision 7e77eaf the same clone ran `make release`: the notes equal
+what its build gives, and SIGNOFF PASS with the release bars for the tile
+(28 passed) and for the top (30 passed). Continuous integration passed on a
+fresh clone of the release revision (10 of 10 steps). Release 1.3 stays buildable from its tag
 `release-1.3` (revision fad39ba), release 1.2 from `release-1.2` (eb419c0),
 release 1.1 from `release-1.1` (4c22f1f) and release 1.0 from `release-1.0`
 (bf792af). No limit stands open: `signoff/pending` holds no row. The RTL is
