@@ -155,13 +155,13 @@ SRAM 2 even (51.6 - 26.2 ps at SS, 109.4 - 26.2 ps at FF). Release 1.2
 applied 30 ps, derived on the lower leads of release 1.1, which left a margin
 of 20.4 ps over the highest lead built. The figures of the table come from the
 release 1.2 layout, and the budget was not measured again on the layout of
-release 1.3, whose leads are lower (106.8 to 128.5 ps at SS and 60.3 to
-78.1 ps at FF, ``make sram-lead`` of the release 1.3 flow). Where the earliest
-read word moves with the lead, as on the release 1.2 layout, the budget keeps
-at least 25 ps over them. The leads that the 30 ps budget covered (154.9 ps
-at SS, 156.4 ps at FF) still set the upper end of the band that
-``make sram-lead`` holds every SRAM to (verification document, section SRAM
-clock and gate-level simulation), 5 ps inside what the 25 ps budget covers.
+release 1.3, which release 1.4 keeps (its leads built: README, Targets and
+results). Where the earliest read word moves with the lead, as on the release
+1.2 layout, the budget keeps at least 25 ps over them. The leads that the
+30 ps budget covered (154.9 ps at SS, 156.4 ps at FF) still set the upper end
+of the band that ``make sram-lead`` holds every SRAM to (verification
+document, section SRAM clock and gate-level simulation), 5 ps inside what the
+25 ps budget covers.
 
 The tile has 970 - 250 = 720 ps from its pins to the holding registers.
 

@@ -20,11 +20,11 @@ column names the test or run that covers the finding.
        changing about 30 ps after the SRAM edge at FF, against 58 ps of hold
        need on 4,224 pins.
      - high
-     - SRAM clock pins run about 80 ps ahead of their driving registers; the
-       top's registers stay balanced to the tiles' internal registers.
-     - top clock tree arrival report (SRAM clock pins 56 to 88 ps ahead of
-       the register mean at SS); hold at FF in sign-off (+14.6 ps); 4,169
-       hold buffers in the run table
+     - SRAM clock pins run ahead (specification, Clocks and modes) of their
+       driving registers; the top's registers stay balanced to the tiles'
+       internal registers.
+     - ``make sram-lead`` (each SRAM's lead at SS and FF held to its band);
+       hold at FF in sign-off
    * - R2
      - After a reset in mid-frame or a lost burst, counting bursts gave frames
        that mixed two blocks, with ``in_error`` low.
